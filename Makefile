@@ -21,9 +21,9 @@ vectors:
 vectors-check: vectors
 	git diff --exit-code -- rtl/lane_tables.sv tests/cases
 
-# Testbench on the RTL and its mutants
+# Testbench on the RTL, its coverage and its mutants
 bench:
-	signoff run signoff/emgc_chip.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/emgc_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: place
 	signoff run signoff/emgc_chip.toml --early build/flow/place.odb --out build/signoff/early

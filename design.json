@@ -71,13 +71,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 50,
     "plusargs": [
       "+test=workload",
       "+test=extremes",
       "+test=restart",
       "+test=resets",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=mapped",
+      "+test=stopfull",
+      "+test=bist",
+      "+test=reset_sweep +sweep=downlink +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep +sweep=tap +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,10 +13,13 @@ Findings of the first review
 =====  ========  ========================================  ========================================  ========================================
 item   severity  failing case                              fix                                       covered by
 =====  ========  ========================================  ========================================  ========================================
-R1     serious   two map packets swap channels A and B     map writes only in IDLE, others dropped   ``+test=mapped`` (map write during
-                 mid-acquisition, so one position gets     and flagged in STATUS.MAP_DROPPED         acquisition, flag checked, every byte
-                 two samples in a frame and the block                                                compared with the model)
-                 cannot be decoded
+R1     serious   two map packets swap channels A and B     map writes only in IDLE, others dropped   ``+test=mapped`` (a shuffled map
+                 mid-acquisition, so one position gets     and flagged in STATUS.MAP_DROPPED         written in IDLE, then a swap of two
+                 two samples in a frame and the block                                                channels written in CLEAR, while
+                 cannot be decoded                                                                   acquiring and in FLUSH: each dropped
+                                                                                                     with MAP_DROPPED, and every byte
+                                                                                                     compared with the model under the
+                                                                                                     shuffle)
 R2     serious   with blocks aligned to input frames,      blocks defined on the coefficient side    every bench run compares blocks with the
                  block n+1 writes a bank that is still     (frames 8b-1 to 8b+6)                     model; crossbar assertions and
                  busy                                                                                STATUS.BANK_CONFLICT checked
@@ -25,9 +28,15 @@ R3     serious   a start from reset never reaches a swap,  configuration at once
                  strands 14 frames
 R4     serious   short lane FIFOs cannot feed long         32-byte FIFOs, packets of at most 32      ``+test=workload``, FIGURE block_cycles
                  packets, so a block takes 160,000 cycles  payload bytes after a 2-byte header       against 81,920
-R5     serious   a lane gate closes with a full FIFO, so   gate open while a lane holds bytes not    ``+test=stopfull`` (stop during coding
-                 the uplink stops; a stop gates off a      yet sent or BIST is active; stop closes   with full FIFOs, every byte checked),
-                 block still to be coded                   gates only after FLUSH                    ``+test=bist``
+R5     serious   a lane gate closes with a full FIFO, so   gate open while a lane holds bytes not    ``+test=stopfull`` (the uplink held in
+                 the uplink stops; a stop gates off a      yet sent or BIST is active; stop closes   reset so that every lane waits on a
+                 block still to be coded                   gates only after FLUSH                    full FIFO, over the stop and after the
+                                                                                                     last swap, where STATE must stay
+                                                                                                     FLUSH; every byte checked),
+                                                                                                     ``+test=bist`` (BIST at IDLE with the
+                                                                                                     gates closed), ``make mbist-check``
+                                                                                                     (a stuck bit in ``u_t2``, behind the
+                                                                                                     temporal gate, is flagged)
 R6     serious   the IR limit taken at average power       power window on the busiest phase,        ``make power-phases`` (power of every
                  understates the peak by 1.6 to 2.6 times  marked by the bench                       phase on the final netlist; the coding
                                                                                                      phase is the peak and is the
@@ -44,8 +53,14 @@ R10    minor     ``fe_sync_o`` and static inputs had no    timed against ``clk_f
                  constraint                                inputs by case analysis or bounds
 R11    minor     reset synchronizers on the chains reset   domain resets from ``rst_ni`` in test     ``make scan-check`` (shift through
                  their domains during shift                mode                                      every chain of the final netlist)
-R12    minor     switching A_BIST_EN next to an access     collar holds both enables low around the  ``+test=bist`` (BIST requested during
-                 breaks the macro's rule                   change; BIST waits for IDLE               acquisition, trst_ni during a run)
+R12    minor     switching A_BIST_EN next to an access     collar holds both enables low around the  ``+test=bist`` (BIST requested while
+                 breaks the macro's rule                   change; BIST waits for IDLE               acquiring runs at IDLE with the
+                                                                                                     session intact, trst_ni during a run
+                                                                                                     keeps its result, the map reload and a
+                                                                                                     held start follow the run). The guard
+                                                                                                     cycles cannot be seen at the pins, and
+                                                                                                     the kit's SRAM model does not check
+                                                                                                     them
 R13    minor     floorplan heights added up to 2,706 um    channels of about 617 um                  floorplan check script on the placed
                  in a 2,660 um core                                                                  database
 R14    minor     offset-binary samples overflow the        two's complement samples, widths derived  ``+test=extremes`` and the model's
@@ -74,4 +89,17 @@ S2     serious   scan capture (test mode, scan enable      a capture mode with e
 S3     serious   a short packet followed at once by        payload length in the header and at       every bench run checks the length field
                  another lane's packet cannot be found by  least one idle uplink cycle between       and the valid gap of every packet
                  a receiver without a length or end mark   packets
+=====  ========  ========================================  ========================================  ========================================
+
+Findings of the closure review
+------------------------------
+
+=====  ========  ========================================  ========================================  ========================================
+item   severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ========================================
+C1     minor     each reset was tried at one point of      every domain reset at its minimum         ``+test=reset_sweep +sweep=downlink``
+                 one transfer between clocks, so a         length, alone and together, moved over    and ``+sweep=tap`` from random starts
+                 reset in another cycle of a hand-over     every core cycle of a downlink word's     (720 and 118 cases, each word taken
+                 could leave half a transfer               hand-over and of a BIST request           whole or lost, each request run to its
+                                                           through the TAP                           end or dropped)
 =====  ========  ========================================  ========================================  ========================================

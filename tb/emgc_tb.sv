@@ -28,6 +28,7 @@ module emgc_tb;
   localparam logic [4:0] DL_FRAMING = 5'h10;
 
   localparam int IDLE = 0;
+  localparam int CLEAR = 1;
   localparam int ACQUIRE = 2;
   localparam int DRAIN = 3;
   localparam int FLUSH = 4;
@@ -97,6 +98,7 @@ module emgc_tb;
   logic rx_enable = 1'b0;
   logic cut_allowed = 1'b0;
   logic quiet_required = 1'b0;
+  logic uplink_held = 1'b0;
   logic sync_forbidden = 1'b0;
   logic sync_restart = 1'b0;
 
@@ -154,7 +156,8 @@ module emgc_tb;
 
   emgc_tb_uplink #(.LANES(LANES)) u_rx (
     .ul_clk(ul_clk), .ul_data(ul_data), .ul_valid(ul_valid), .enable(rx_enable),
-    .cycle(cycle), .cut_allowed(cut_allowed), .quiet_required(quiet_required));
+    .cycle(cycle), .cut_allowed(cut_allowed), .quiet_required(quiet_required),
+    .held(uplink_held));
 
   // Every port sees the same frames
   always @(u_fe0.frame) begin
@@ -245,15 +248,14 @@ module emgc_tb;
   initial begin : downlink_driver
     forever begin
       while (!dl_pending) @(dl_go);
+      // With a time given, nibble 0 is sampled at the rising edge at dl_when
+      if (dl_when > 0.0) begin
+        if ($realtime > dl_when - DL_PERIOD - 1.0) fail("downlink packet scheduled too late");
+        else #(dl_when - DL_PERIOD - 1.0 - $realtime);
+      end
       case (dl_op)
-        DL_SEND: begin
-          // With a time given, nibble 0 is sampled at the rising edge at dl_when
-          if (dl_when > 0.0) begin
-            if ($realtime > dl_when - DL_PERIOD - 1.0) fail("downlink packet scheduled too late");
-            else #(dl_when - DL_PERIOD - 1.0 - $realtime);
-          end
+        DL_SEND:
           for (int i = 0; i < dl_count; i++) dl_packet(dl_words[i]);
-        end
         DL_CUT:
           for (int i = 0; i < dl_count; i++) dl_nibble(1'b1, dl_words[0][31 - 4 * i -: 4]);
         DL_MAP: begin
@@ -311,6 +313,7 @@ module emgc_tb;
   localparam int JTAG_FIRST_IDCODE = 2;
   localparam int JTAG_ALIGNED = 3;
   localparam int JTAG_IN_PACKET = 4;
+  localparam int JTAG_PAUSES = 5;
 
   bit          jtag_lock = 1'b0;
   bit          jtag_pending = 1'b0;
@@ -372,6 +375,7 @@ module emgc_tb;
 
   initial begin : jtag_driver
     bit      unused;
+    bit      captured;
     realtime room;
     int      idle_cycles;
     forever begin
@@ -424,6 +428,59 @@ module emgc_tb;
           jtag_clock(1'b1, 1'b0, unused);
           jtag_clock(1'b0, 1'b0, unused);
         end
+        JTAG_PAUSES: begin
+          // The paths that plain scans never take: an empty IR scan, which loads the
+          // captured 0001 (IDCODE), an empty DR scan, IDCODE read with a pause in the middle,
+          // and an IR scan with a pause that leaves through Exit2-IR to Update-IR
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          for (int i = 0; i < 32; i++) begin
+            jtag_clock(i == 15 || i == 31, 1'b0, captured);
+            jtag_result[i] = captured;
+            if (i == 15) begin
+              jtag_clock(1'b0, 1'b0, unused);
+              jtag_clock(1'b0, 1'b0, unused);
+              jtag_clock(1'b1, 1'b0, unused);
+              jtag_clock(1'b0, 1'b0, unused);
+            end
+          end
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          for (int i = 0; i < 4; i++) begin
+            jtag_clock(i == 1 || i == 3, jtag_instruction[i], unused);
+            if (i == 1) begin
+              jtag_clock(1'b0, 1'b0, unused);
+              jtag_clock(1'b0, 1'b0, unused);
+              jtag_clock(1'b1, 1'b0, unused);
+              jtag_clock(1'b0, 1'b0, unused);
+            end
+          end
+          jtag_clock(1'b0, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b1, 1'b0, unused);
+          jtag_clock(1'b0, 1'b0, unused);
+          ir_current = jtag_instruction;
+          ir_known = 1'b1;
+        end
         default: begin
           if (!ir_known || ir_current != jtag_instruction) jtag_ir_scan(jtag_instruction);
           jtag_dr_shift(jtag_bits, jtag_data, jtag_result);
@@ -460,6 +517,11 @@ module emgc_tb;
 
   task automatic read_status(output logic [31:0] value);
     jtag_access(IR_STATUS, 32, 32'h0, value);
+  endtask
+
+  // Flags, STATE and BIST_BUSY only, which leave the register first
+  task automatic read_status_low(output logic [31:0] value);
+    jtag_access(IR_STATUS, 12, 32'h0, value);
   endtask
 
   task automatic mbist_access(logic [15:0] request, output logic [15:0] result);
@@ -502,15 +564,18 @@ module emgc_tb;
 
   // Reset and TAP checks
 
-  // Both resets fall 1 ns after time zero, before the first clock edge, so that the
-  // asynchronous reset acts on a real edge whatever the random start state
+  // Both resets fall before the first clock edge, so that the asynchronous resets act on a
+  // real edge whatever the random start state. trst_ni falls 1 ns ahead: a DOMAIN_RESET bit
+  // that starts at 1 would otherwise hold the core reset request low from time zero, and the
+  // core's synchronizer would see no falling edge.
   task automatic power_up(realtime reset_length, realtime trst_length);
     #1;
-    rst_n = 1'b0;
     trst_n = 1'b0;
+    #1;
+    rst_n = 1'b0;
     fork
       begin
-        #(trst_length);
+        #(trst_length - 1.0);
         trst_n = 1'b1;
       end
       begin
@@ -1034,8 +1099,10 @@ module emgc_tb;
     $display("%0.1f ns JTAG: uplink reset inside a packet of lane %0d", $realtime, u_rx.lane);
     #(50.0);
     quiet_required = 1'b1;
+    uplink_held = 1'b1;
     #(3_000.0);
     quiet_required = 1'b0;
+    uplink_held = 1'b0;
     domain_reset(4'h0);
     #(1_000.0);
     cut_allowed = 1'b0;
@@ -1090,6 +1157,523 @@ module emgc_tb;
     end_by_core_reset(2);
   endtask
 
+  // Two map writes that would swap the grid positions of two channels
+  task automatic swap_channels(string kind, int first, int second);
+    dl_words[0] = map_word(first, map_position(kind, second));
+    dl_words[1] = map_word(second, map_position(kind, first));
+    dl_request(DL_SEND, 2);
+  endtask
+
+  task automatic wait_state(int state, int frames, string where);
+    logic [31:0] value;
+    realtime     limit;
+    limit = $realtime + frames * FRAME_NS;
+    forever begin
+      read_status(value);
+      if (value[10:8] == state) break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: no STATE %0d within %0d frames (STATE %0d)", where, state, frames,
+                       value[10:8]));
+        break;
+      end
+      #(5_000.0);
+    end
+  endtask
+
+  task automatic wait_bist_done(realtime longest, string where);
+    logic [31:0] value;
+    realtime     limit;
+    limit = $realtime + longest;
+    forever begin
+      read_status(value);
+      if (!value[11]) break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: BIST still busy", where));
+        break;
+      end
+      #(10_000.0);
+    end
+  endtask
+
+  task automatic check_bist_clean(string where);
+    logic [15:0] result;
+    mbist_access(16'h0000, result);
+    if (result[2:0] != 3'b001 || result[15:3] != 0)
+      fail($sformatf("%s: MBIST result %04h, expected DONE alone", where, result));
+  endtask
+
+  // The uplink domain held in reset stalls every lane on a full FIFO. A hold begins only
+  // between packets, so that no byte is lost.
+  task automatic hold_uplink();
+    if (u_rx.in_packet) fail("uplink held inside a packet");
+    domain_reset(DOMAIN_UPLINK);
+    #(50.0);
+    quiet_required = 1'b1;
+    uplink_held = 1'b1;
+  endtask
+
+  // With every lane waiting on 32 bytes, the first packets after the release are full and
+  // come from every lane once
+  task automatic release_uplink(string where);
+    int             first;
+    bit [LANES-1:0] seen;
+    realtime        limit;
+
+    first = u_rx.packets;
+    quiet_required = 1'b0;
+    uplink_held = 1'b0;
+    domain_reset(4'h0);
+    limit = $realtime + 20_000.0;
+    while (u_rx.packets < first + LANES && $realtime < limit) #(500.0);
+    if (u_rx.packets < first + LANES) begin
+      fail($sformatf("%s: %0d packets after the uplink release", where, u_rx.packets - first));
+      return;
+    end
+
+    seen = '0;
+    for (int p = first; p < first + LANES; p++) begin
+      int lane;
+      int length;
+      u_rx.packet_of(p, lane, length);
+      if (length != 32) fail($sformatf("%s: lane %0d sent %0d bytes first", where, lane, length));
+      if (lane < LANES) seen[lane] = 1'b1;
+    end
+    if (!(&seen)) fail($sformatf("%s: lanes %b in the first packets", where, seen));
+    $display("%0.1f ns frame %0d: uplink released (%s), lanes %b sent full packets", $realtime,
+             frame_now(), where, seen);
+  endtask
+
+  // A shuffled map written in IDLE, then the swap of two channels (the review's failing
+  // case) written in CLEAR, while acquiring and in FLUSH. Every swap must be dropped and
+  // flagged, and every byte of the session must match the model under the shuffle.
+  task automatic test_mapped();
+    load_scenario("mapped", 0, 4);
+    watchdog = 40 * FRAME_NS;
+    power_up(1_000.0, 400.0);
+    tap_checks();
+    dl_map("shuffle");
+    check_status(IDLE, -1, 0, "shuffle map written in IDLE");
+    u_rx.arm(0);
+    start_at(5);
+
+    swap_channels("shuffle", 10, 700);
+    flags_expected |= MAP_DROPPED;
+    check_status(CLEAR, -1, 0, "map writes in CLEAR");
+    clear_flags(MAP_DROPPED);
+
+    at_frame(5 + 1, 20_000.0);
+    swap_channels("shuffle", 10, 700);
+    flags_expected |= MAP_DROPPED;
+    check_status(ACQUIRE, 0, 0, "map writes while acquiring");
+    clear_flags(MAP_DROPPED);
+    stop_at(5, 0);
+    drain_check(5, 0, 1);
+    drain_check(5, 0, 2);
+
+    wait_state(FLUSH, 6, "after the last swap");
+    swap_channels("shuffle", 10, 700);
+    flags_expected |= MAP_DROPPED;
+    check_status(FLUSH, -1, 0, "map writes in FLUSH");
+    complete_session(0);
+  endtask
+
+  // Every lane stalls on a full FIFO while the uplink is held: across the stop, written
+  // while block 0 is coded, and after the last swap, where FLUSH must wait for the FIFOs
+  task automatic test_stopfull();
+    load_scenario("stopfull", 0, 11);
+    watchdog = 45 * FRAME_NS;
+    power_up(1_000.0, 400.0);
+    tap_checks();
+    u_rx.arm(0);
+    start_at(1);
+
+    // Before the first swap, so no packet is due yet
+    at_frame(1 + 5, 20_000.0);
+    hold_uplink();
+    stop_at(1, 1);
+    release_uplink("stop while block 0 is coded");
+    drain_check(1, 1, 1);
+
+    // Between block 2's last byte and the last swap
+    wait_blocks(0, 2, 1 + 29);
+    hold_uplink();
+    at_frame(1 + 33, 0.0);
+    check_status(FLUSH, -1, 0, "last block waiting in full FIFOs");
+    release_uplink("last block");
+    complete_session(0);
+  endtask
+
+  // The first BIST run starts at once in IDLE, over a map that is no longer the identity.
+  // During it a start is held, map writes are dropped, and trst_ni leaves it running. The
+  // session after it decodes with the identity map, which shows the reload. The second run is
+  // requested while acquiring and waits for IDLE, and a request with the other background
+  // during that run must not disturb it.
+  task automatic test_bist();
+    logic [15:0] result;
+    logic [31:0] value;
+
+    load_scenario("bist", 0, 5);
+    watchdog = 40 * FRAME_NS;
+    power_up(1_000.0, 400.0);
+    tap_checks();
+    u_rx.arm(0);
+    swap_channels("identity", 0, 1);
+    check_status(IDLE, -1, 0, "map writes before BIST");
+
+    at_frame(0, 15_000.0, 40_000.0);
+    mbist_access(16'h0003, result);
+    dl_write(REG_CONTROL, 16'h1);
+    $display("%0.1f ns frame %0d: checkerboard BIST requested in IDLE, start written", $realtime,
+             frame_now());
+    mbist_access(16'h0000, result);
+    if (result[2:0] != 3'b100 || result[15:3] != 0)
+      fail($sformatf("MBIST result %04h during the first run, expected BUSY alone", result));
+    swap_channels("identity", 2, 3);
+    flags_expected |= MAP_DROPPED;
+    check_status(IDLE, -1, 1, "start and map writes during BIST");
+
+    domain_reset(DOMAIN_UPLINK);
+    pulse_trst(100.0);
+    idcode_after_reset();
+    jtag_access(IR_DOMAIN_RESET, 4, 32'h0, value);
+    if (value[3:0] != 4'h0) fail($sformatf("DOMAIN_RESET %04b after trst_ni", value[3:0]));
+    check_status(IDLE, -1, 1, "trst_ni during BIST");
+    $display("%0.1f ns frame %0d: trst_ni during the first BIST run", $realtime, frame_now());
+
+    at_frame(1, 50_000.0);
+    check_status(-1, -1, 0, "after the first run");
+    check_bist_clean("first run");
+    clear_flags(MAP_DROPPED);
+    at_frame(2 + 1, 5_000.0);
+    check_status(ACQUIRE, 0, 0, "start taken after the first run");
+
+    mbist_access(16'h0001, result);
+    mbist_access(16'h0000, result);
+    if (result[2:0] != 3'b100 || result[15:3] != 0)
+      fail($sformatf("MBIST result %04h while acquiring, expected BUSY alone", result));
+    check_status(ACQUIRE, 0, 1, "BIST requested while acquiring");
+    $display("%0.1f ns frame %0d: solid BIST requested while acquiring", $realtime, frame_now());
+    stop_at(2, 0);
+    drain_check(2, 0, 1, 1);
+    drain_check(2, 0, 2, 1);
+    complete_session(0);
+
+    check_status(IDLE, -1, 1, "second run at IDLE");
+    mbist_access(16'h0003, result);
+    $display("%0.1f ns frame %0d: checkerboard request during the second run", $realtime,
+             frame_now());
+    wait_bist_done(300_000.0, "second run");
+    check_bist_clean("second run");
+  endtask
+
+  // Reset sweep. One reset is placed against a transfer between clocks, one core cycle later in
+  // each case. A downlink word must be taken whole or not at all, and a BIST request must run
+  // to its end or be dropped cleanly.
+
+  localparam realtime CHIP_RESET_NS = 200.0;
+  localparam realtime TAP_RESET_NS = 100.0;
+  localparam realtime DOMAIN_RESET_NS = 9 * TCK_PERIOD;
+  localparam realtime HANDSHAKE_NS = 440.0;
+  localparam realtime SWEEP_LEAD_NS = 140.0;
+
+  // An invalid opcode, so that the word shows as BAD_COMMAND once taken
+  localparam logic [31:0] SWEEP_WORD = 32'h70A5_5A5A;
+
+  string       sweep = "downlink";
+  int          sweep_cases = 0;
+  int          sweep_taken = 0;
+
+  // rst_ni and trst_ni at their minimum lengths from the given time
+  task automatic pin_resets(bit chip, bit tap, realtime at);
+    if (at > $realtime) #(at - $realtime);
+    if (chip) rst_n = 1'b0;
+    if (tap) trst_n = 1'b0;
+    if (tap && !chip) begin
+      #(TAP_RESET_NS);
+      trst_n = 1'b1;
+    end else if (tap) begin
+      #(TAP_RESET_NS);
+      trst_n = 1'b1;
+      #(CHIP_RESET_NS - TAP_RESET_NS);
+      rst_n = 1'b1;
+    end else if (chip) begin
+      #(CHIP_RESET_NS);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // DOMAIN_RESET bits set on the TCK edge at the given time and cleared by the next scan,
+  // the shortest pulse that two updates give
+  task automatic domain_pulse(logic [3:0] domains, realtime at, output realtime released);
+    logic [31:0] unused;
+    jtag_request(JTAG_ALIGNED, IR_DOMAIN_RESET, 4, {28'h0, domains}, at - TCK_PERIOD / 2.0,
+                 unused);
+    if (dr_release_at < at - 0.5 || dr_release_at > at + 0.5)
+      fail($sformatf("DOMAIN_RESET set at %0.1f ns, wanted %0.1f ns", dr_release_at, at));
+    jtag_access(IR_DOMAIN_RESET, 4, 32'h0, unused);
+    released = dr_release_at;
+  endtask
+
+  // The outcomes along a sweep, with repeats merged, must read as part of the allowed order
+  // (TLT: taken, then lost, then taken again)
+  function automatic bit in_order(string outcomes, string allowed);
+    string merged;
+    merged = "";
+    for (int i = 0; i < outcomes.len(); i++)
+      if (i == 0 || outcomes[i] != outcomes[i - 1]) merged = {merged, outcomes.substr(i, i)};
+    for (int start = 0; start + merged.len() <= allowed.len(); start++)
+      if (allowed.substr(start, start + merged.len() - 1) == merged) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One downlink word with its first nibble at `first`, against a reset whose asserting
+  // (or releasing) edge is at `edge_at`. The flags are read once the hand-over is over, and
+  // then a packet cut short must still set DL_FRAMING.
+  task automatic downlink_case(string name, bit chip, bit tap, logic [3:0] domains,
+                               bit by_release, realtime first, realtime edge_at,
+                               output bit taken);
+    realtime     length;
+    realtime     assert_at;
+    realtime     released;
+    realtime     later;
+    realtime     last_nibble;
+    bit          core_reset;
+    bit          link_reset;
+    int          expected;
+    logic [31:0] value;
+
+    length = (domains != 4'h0) ? DOMAIN_RESET_NS : (chip ? CHIP_RESET_NS : TAP_RESET_NS);
+    assert_at = by_release ? edge_at - length : edge_at;
+    core_reset = chip || domains[0];
+    link_reset = chip || domains[3];
+    last_nibble = first + 7 * DL_PERIOD;
+
+    if (tap) tms = 1'b1;
+    dl_words[0] = SWEEP_WORD;
+    fork
+      dl_request(DL_SEND, 1, first);
+      if (domains != 4'h0) domain_pulse(domains, assert_at, released);
+      else pin_resets(chip, tap, assert_at);
+    join
+    if (domains == 4'h0) released = assert_at + length;
+    if (tap) idcode_after_reset();
+
+    // A word framed from the middle of a packet would show as DL_FRAMING or a second word
+    if ($realtime < last_nibble + 600.0) #(last_nibble + 600.0 - $realtime);
+    jtag_access(IR_STATUS, 5, 32'h0, value);
+    taken = value[3];
+    if ($isunknown(value[4:0]) || value[4:0] != {1'b0, taken, 3'b000})
+      fail($sformatf("%s at %0.1f ns: flags %05b after the reset", name, edge_at - first,
+                     value[4:0]));
+
+    dl_words[0] = {4'h1, REG_CODER, 16'h0000};
+    dl_request(DL_CUT, 5);
+    #(300.0);
+    read_status_low(value);
+    if ($isunknown(value[11:0]) || value[10:8] != IDLE || value[11] ||
+        value[4:0] != {1'b1, taken, 3'b000})
+      fail($sformatf("%s at %0.1f ns: STATUS %03h after a cut packet", name, edge_at - first,
+                     value[11:0]));
+
+    // What the interface requires: a word is taken when no reset touches the core or the
+    // downlink, or when its first nibble comes on or after the third dl_clk_i edge after the
+    // release (a core release counts from the core's synchronizer, three core cycles on). It
+    // is lost when the core is reset after the word began or the downlink during the word, and
+    // it is taken when the downlink alone is reset after the hand-over.
+    later = released + (domains[0] ? 3.0 * period : 0.0);
+    expected = -1;
+    if (!core_reset && !link_reset) expected = 1;
+    else if (dl_edge_after(later) + 2 * DL_PERIOD <= first) expected = 1;
+    else if (core_reset && assert_at >= first) expected = 0;
+    else if (link_reset && assert_at >= first && assert_at <= last_nibble) expected = 0;
+    else if (!core_reset && assert_at >= last_nibble + 5 * DL_PERIOD) expected = 1;
+    if (expected >= 0 && taken != expected)
+      fail($sformatf("%s: reset from %0.1f to %0.1f ns against a word from 0 to %0.1f ns: %s",
+                     name, assert_at - first, released - first, last_nibble - first,
+                     taken ? "taken, expected lost" : "lost, expected taken"));
+
+    dl_write(REG_STATUS_CLEAR, {11'h0, BAD_COMMAND | DL_FRAMING});
+    sweep_cases++;
+    if (taken) sweep_taken++;
+  endtask
+
+  // The sweep moves the reset's edge over every core cycle from three downlink cycles before
+  // the word to the end of its hand-over
+  task automatic sweep_downlink(string name, bit chip, bit tap, logic [3:0] domains,
+                                bit by_release);
+    int      steps;
+    realtime lead;
+    realtime first;
+    bit      taken;
+    string   outcomes;
+
+    // Room for the reset before the word: a TCK scan to set DOMAIN_RESET, and the pulse itself
+    // where the sweep moves its release
+    lead = SWEEP_LEAD_NS + 300.0;
+    if (domains != 4'h0) lead += 2_000.0;
+    if (by_release) lead += (domains != 4'h0) ? DOMAIN_RESET_NS : CHIP_RESET_NS;
+    steps = $rtoi((SWEEP_LEAD_NS + HANDSHAKE_NS) / period);
+    outcomes = "";
+    for (int step = 0; step <= steps; step++) begin
+      first = dl_edge_after($realtime + lead);
+      downlink_case(name, chip, tap, domains, by_release, first,
+                    first - SWEEP_LEAD_NS + step * period, taken);
+      outcomes = {outcomes, taken ? "T" : "L"};
+    end
+    // A word taken before a core reset is cleared with the core's STATUS
+    if (!in_order(outcomes, (chip || domains[0]) ? "TL" : "TLT"))
+      fail($sformatf("%s: outcomes out of order: %s", name, outcomes));
+    $display("%0.1f ns sweep %s: %s", $realtime, name, outcomes);
+  endtask
+
+  // One BIST request, raised on the TCK edge at `request`, against a reset at
+  // `request + offset`. A request that is taken runs to its end with a clean result.
+  task automatic tap_case(string name, bit chip, bit tap, realtime offset, bit complete,
+                          output bit taken);
+    realtime     request;
+    logic [31:0] unused;
+    logic [15:0] result;
+    logic [31:0] value;
+    int          expected;
+
+    request = $realtime + 4_000.0;
+    fork
+      begin
+        jtag_request(JTAG_ALIGNED, IR_MBIST, 16, 32'h0001, request - TCK_PERIOD / 2.0, unused);
+        if (dr_release_at < request - 0.5 || dr_release_at > request + 0.5)
+          fail($sformatf("MBIST update at %0.1f ns, wanted %0.1f ns", dr_release_at, request));
+      end
+      begin
+        // TMS high from the edge after the request, for the TAP reset
+        if (tap) begin
+          #(request + 1.0 - $realtime);
+          tms = 1'b1;
+        end
+        pin_resets(chip, tap, request + offset);
+      end
+    join
+    if (tap) idcode_after_reset();
+    #(1_000.0);
+
+    mbist_access(16'h0000, result);
+    taken = result[2];
+    if ($isunknown(result)) fail($sformatf("%s: MBIST result %04h has unknown bits", name, result));
+    if (result[1] || result[15:3] != 0)
+      fail($sformatf("%s at %0.1f ns: MBIST result %04h", name, offset, result));
+    // A run that is not waited for is ended by a core reset, to keep the sweep short
+    if (taken && complete) begin
+      wait_bist_done(200_000.0, name);
+      check_bist_clean(name);
+    end else if (taken) begin
+      jtag_access(IR_DOMAIN_RESET, 4, {28'h0, DOMAIN_CORE}, unused);
+      jtag_access(IR_DOMAIN_RESET, 4, 32'h0, unused);
+    end
+    read_status(value);
+    if ($isunknown(value) || value[11:8] != IDLE || value[4:0] != 5'h00)
+      fail($sformatf("%s at %0.1f ns: STATUS %08h after the request", name, offset, value));
+
+    // A core reset that overlaps the request or follows it leaves no run, and a TAP reset
+    // after the request has ended leaves the run alone
+    expected = -1;
+    if (chip && offset + CHIP_RESET_NS >= 0.0) expected = 0;
+    else if (!chip && offset >= TCK_PERIOD) expected = 1;
+    if (expected >= 0 && taken != expected)
+      fail($sformatf("%s: reset at %0.1f ns against a request at 0 ns: %s", name, offset,
+                     taken ? "run, expected none" : "no run, expected one"));
+    sweep_cases++;
+    if (taken) sweep_taken++;
+  endtask
+
+  task automatic sweep_tap(string name, bit chip, bit tap, realtime from_ns, realtime to_ns);
+    bit    taken;
+    string outcomes;
+
+    outcomes = "";
+    for (int step = 0; from_ns + step * period <= to_ns; step++) begin
+      tap_case(name, chip, tap, from_ns + step * period,
+               step % 4 == 0 || from_ns + (step + 1) * period > to_ns, taken);
+      outcomes = {outcomes, taken ? "T" : "L"};
+    end
+    if (!in_order(outcomes, chip ? "TL" : "LT"))
+      fail($sformatf("%s: outcomes out of order: %s", name, outcomes));
+    $display("%0.1f ns sweep %s: %s", $realtime, name, outcomes);
+  endtask
+
+  task automatic tap_paths();
+    logic [31:0] value;
+    logic [31:0] pattern_in;
+
+    jtag_request(JTAG_PAUSES, IR_BYPASS, 32, 32'h0, 0.0, value);
+    if (value !== IDCODE_VALUE) fail($sformatf("IDCODE %08h read with a pause", value));
+    pattern_in = 32'h0000_0136;
+    jtag_access(IR_BYPASS, 9, pattern_in, value);
+    if (value[8:0] !== {pattern_in[7:0], 1'b0})
+      fail($sformatf("BYPASS loaded with a paused IR scan shifted %03h", value[8:0]));
+  endtask
+
+  // A BIST request while other domains are held in reset
+  task automatic tap_held(string name, logic [3:0] domains, bit run);
+    logic [15:0] result;
+
+    domain_reset(domains);
+    mbist_access(16'h0001, result);
+    #(2_000.0);
+    mbist_access(16'h0000, result);
+    domain_reset(4'h0);
+    if (result[2] != run) fail($sformatf("%s: BIST busy %0d with the domains held", name, result[2]));
+    #(2_000.0);
+    mbist_access(16'h0000, result);
+    if (result[2] != run) fail($sformatf("%s: BIST busy %0d after the release", name, result[2]));
+    if (run) begin
+      wait_bist_done(200_000.0, name);
+      check_bist_clean(name);
+    end
+    check_status(IDLE, -1, 0, name);
+  endtask
+
+  task automatic test_reset_sweep();
+    watchdog = 100 * FRAME_NS;
+    fork
+      power_up(CHIP_RESET_NS, TAP_RESET_NS);
+      idcode_after_reset();
+    join
+    // No acquisition here: the front ends are not checked and the uplink must stay quiet
+    fe_enable = 1'b0;
+    quiet_required = 1'b1;
+    #(12_000.0);
+    check_status(IDLE, -1, 0, "after the power-up reset");
+
+    case (sweep)
+      "downlink": begin
+        sweep_downlink("rst_ni asserted", 1'b1, 1'b0, 4'h0, 1'b0);
+        sweep_downlink("rst_ni released", 1'b1, 1'b0, 4'h0, 1'b1);
+        sweep_downlink("rst_ni and trst_ni released", 1'b1, 1'b1, 4'h0, 1'b1);
+        sweep_downlink("trst_ni asserted", 1'b0, 1'b1, 4'h0, 1'b0);
+        sweep_downlink("core asserted", 1'b0, 1'b0, DOMAIN_CORE, 1'b0);
+        sweep_downlink("core released", 1'b0, 1'b0, DOMAIN_CORE, 1'b1);
+        sweep_downlink("downlink asserted", 1'b0, 1'b0, DOMAIN_DOWNLINK, 1'b0);
+        sweep_downlink("downlink released", 1'b0, 1'b0, DOMAIN_DOWNLINK, 1'b1);
+        sweep_downlink("front end asserted", 1'b0, 1'b0, DOMAIN_FRONT_END, 1'b0);
+        sweep_downlink("uplink asserted", 1'b0, 1'b0, DOMAIN_UPLINK, 1'b0);
+        sweep_downlink("all domains asserted", 1'b0, 1'b0, 4'hF, 1'b0);
+        sweep_downlink("all domains released", 1'b0, 1'b0, 4'hF, 1'b1);
+      end
+      "tap": begin
+        tap_paths();
+        tap_held("front end, uplink and downlink held",
+                 DOMAIN_FRONT_END | DOMAIN_UPLINK | DOMAIN_DOWNLINK, 1'b1);
+        tap_held("core held", DOMAIN_CORE, 1'b0);
+        sweep_tap("rst_ni", 1'b1, 1'b0, -CHIP_RESET_NS - 40.0, 3 * TCK_PERIOD);
+        sweep_tap("trst_ni", 1'b0, 1'b1, 5.0, 3 * TCK_PERIOD);
+        sweep_tap("rst_ni and trst_ni", 1'b1, 1'b1, 5.0, 3 * TCK_PERIOD);
+      end
+      default: fail($sformatf("unknown sweep %s", sweep));
+    endcase
+    $display("%0.1f ns reset sweep %s: %0d cases, %0d taken", $realtime, sweep, sweep_cases,
+             sweep_taken);
+    flags_expected = '0;
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -1113,6 +1697,10 @@ module emgc_tb;
       "restart":    test_restart();
       "resets":     test_resets();
       "reset_core": test_reset_core();
+      "mapped":     test_mapped();
+      "stopfull":   test_stopfull();
+      "bist":       test_bist();
+      "reset_sweep": test_reset_sweep();
       default:      fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1122,6 +1710,7 @@ module emgc_tb;
 
     if ($value$plusargs("test=%s", test)) ;
     if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("sweep=%s", sweep)) ;
     if ($value$plusargs("period_ns=%f", period_arg)) period = period_arg;
     random_state = seed * 32'h9E37_79B1 + 32'h1234_5678;
     if (random_state == 0) random_state = 1;

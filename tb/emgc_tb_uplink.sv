@@ -8,7 +8,8 @@ module emgc_tb_uplink #(
   input logic       enable,
   input longint     cycle,
   input logic       cut_allowed,
-  input logic       quiet_required
+  input logic       quiet_required,
+  input logic       held
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -17,6 +18,7 @@ module emgc_tb_uplink #(
   localparam int RECORDS = 1024;
   localparam int SESSIONS = 16;
   localparam int PAYLOAD = 32;
+  localparam int HISTORY = 4096;
 
   // What a cut packet means: an error, a lost packet, or the end of the session
   localparam int LOSS_NONE = 0;
@@ -52,6 +54,10 @@ module emgc_tb_uplink #(
   int          cut_packets = 0;
   int          lost_bytes = 0;
   int          bytes_checked = 0;
+
+  // Lane and payload length of every complete packet, by packet number
+  int          packet_lane [HISTORY];
+  int          packet_length [HISTORY];
 
   // Packet being received
   bit          in_packet = 1'b0;
@@ -177,6 +183,11 @@ module emgc_tb_uplink #(
     return first;
   endfunction
 
+  task automatic packet_of(int p, output int packet_lane_o, output int packet_length_o);
+    packet_lane_o = packet_lane[p % HISTORY];
+    packet_length_o = packet_length[p % HISTORY];
+  endtask
+
   function automatic int session_last_block(int s);
     int last = -1;
     for (int r = 0; r < record_count; r++)
@@ -254,6 +265,8 @@ module emgc_tb_uplink #(
   endtask
 
   task automatic end_packet();
+    packet_lane[packets % HISTORY] = lane;
+    packet_length[packets % HISTORY] = length;
     packets++;
     if (lane < LANES && length < PAYLOAD) lane_closed[lane] = 1'b1;
   endtask
@@ -290,6 +303,7 @@ module emgc_tb_uplink #(
       total_cycles++;
       if (ul_valid === 1'b1) valid_cycles++;
       if (quiet_required && ul_valid !== 1'b0) report("ul_valid_o high while the uplink is held in reset");
+      if (held && ul_data !== 8'h00) report($sformatf("ul_data_o %02h while the uplink is in reset", ul_data));
 
       if (ul_valid === 1'b1) begin
         if (need_gap) report("no idle cycle between packets");
