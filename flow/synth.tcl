@@ -27,22 +27,52 @@ if {[dict exists $design defines]} {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $top
 
-# Generic synthesis, one module at a time
-synth -top $top -run :fine
-synth -top $top -run fine:
+# Generic synthesis, one module at a time. These are the steps of Yosys's synth script, with two
+# changes so that every register of the RTL keeps a register of its own name for the rtl proof:
+# - -keepdc on the optimizers: a register without a reset whose input is a constant (the temporal
+#   levels' slot registers) was replaced by that constant, as its undefined start was taken as a
+#   free choice;
+# - -nordff on memory: a register after a case table (the lane coder's state-transition table,
+#   which proc made a ROM) was merged into the ROM's read port and came back as an unnamed
+#   register that the RTL does not have.
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
 renames -wire
 opt -purge
 
-# Mapping at the slow corner. The pads must never stand in for buffers, and the clock gates and the
-# double-drive flop are kept for the wrappers and the tree alone.
+# Mapping at the slow corner. The pads must never stand in for buffers, the clock gates are kept for
+# the wrappers and the tree alone, and the bus keeper is no logic cell.
 set dont_use {}
-foreach cell {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2} {
+foreach cell {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold} {
   lappend dont_use -dont_use $cell
 }
 dfflibmap -liberty $cells_lib {*}$dont_use
-opt
+opt -keepdc
 setundef -zero
 
 # ABC maps for delay with the area script's sequence, which gave faster logic on this kit than the
