@@ -42,12 +42,16 @@ set macro_width [microns [$wide getWidth]]
 set macro_height [microns [$wide getHeight]]
 set ring 40.0
 set gap [expr {($core_width - 2 * $ring - 3 * $macro_width) / 2}]
-set channel [expr {($core_height - 2 * $ring - 4 * $macro_height) / 2}]
+# Rows B and C stand back to back at least one cell row apart, snapped up to the row grid. Abutted,
+# their edge shapes on Metal2 stood 0.05 um apart along the whole shared edge (3,867 M2.b markers in
+# the second and fourth full runs).
+set row_height 3.78
+set back_gap $row_height
+set channel [expr {($core_height - 2 * $ring - 4 * $macro_height - $back_gap) / 2}]
 puts "macros: column gap $gap um, channel $channel um, ring $ring um"
 
 # Origins on the placement grid, so that the rows cut around the macros keep whole sites
 set site_width 0.48
-set row_height 3.78
 proc on_grid {value pitch origin {round floor}} {
   return [expr {$origin + [tcl::mathfunc::$round [expr {($value - $origin) / $pitch}]] * $pitch}]
 }
@@ -58,7 +62,7 @@ dict set column_x east [on_grid [expr {$core_x + $ring + 2 * ($macro_width + $ga
 set row_y [dict create]
 dict set row_y A [on_grid [expr {$core_y + $ring}] $row_height $core_y ceil]
 dict set row_y B [on_grid [expr {$core_y + $ring + $macro_height + $channel}] $row_height $core_y]
-dict set row_y C [expr {[dict get $row_y B] + $macro_height}]
+dict set row_y C [on_grid [expr {[dict get $row_y B] + $macro_height + $back_gap}] $row_height $core_y ceil]
 dict set row_y D [expr {[dict get $row_y C] + $macro_height + $channel}]
 
 dict for {name place} $plan {

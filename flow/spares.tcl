@@ -115,6 +115,22 @@ if {[llength $sums] > 0} {
   set pocket_point [list [expr {($map_x0 + $map_x1) / 2}] [expr {($map_y0 + $map_y1) / 2}]]
 }
 lappend points [list {*}$pocket_point pocket]
+
+# Clock root: the root gates, the divider flops and the front-end mux are moved at the tree stage to
+# the foot of the gap between the middle and east macro columns (cts.tcl), 452 um from the nearest
+# channel group in the fourth full run. One group stands 20 um above that spot, inside the gap.
+set column_boxes [dict create]
+foreach inst [$::block getInsts] {
+  set name [lindex [split [string map {\\/ /} [$inst getName]] /] 0]
+  if {$name in {u_bank0a u_bank1a}} { dict set column_boxes $name [$inst getBBox] }
+}
+if {[dict size $column_boxes] != 2} {
+  error "no u_bank0a and u_bank1a macros to place the root group between"
+}
+set root_point [list \
+  [expr {([[dict get $column_boxes u_bank0a] xMax] + [[dict get $column_boxes u_bank1a] xMin]) / 2.0 / $::units}] \
+  [expr {[[dict get $column_boxes u_bank0a] yMin] / double($::units) + 20.0}]]
+lappend points [list {*}$root_point root]
 puts "spares: pocket beside u_map ([format %.1f $map_x0] [format %.1f $map_y0] [format %.1f $map_x1] [format %.1f $map_y1]), [llength $sums] flops in it"
 
 # Group footprint: two rows of cells, ties included
@@ -142,7 +158,8 @@ set moved 0
 set dropped 0
 foreach point $points {
   lassign $point x y kind
-  if {[footprint_blocked $x $y]} {
+  # The root group stands in the column gap, whose soft blockage keeps only the placer out
+  if {$kind ne "root" && [footprint_blocked $x $y]} {
     set best {}
     foreach channel $channels {
       lassign $channel x0 y0 x1 y1
