@@ -4,16 +4,16 @@ read_corners place
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
 
 # Root clock cells
 # The eight root gates, the divider flops and the front-end mux go to the foot of the gap between
 # the middle and east macro columns, right above the clk_i pad, so that every gated and divided
 # clock starts its trunk there. Left where the placer put them, the divider and its mux cost 2.5 ns
-# of the 3.5 ns insertion budget on clk_fe. The uplink mux stays beside the uplink pads: at the
-# root, the builder padded the forwarded ul_clk_o with 23 delay buffers to match the uplink
-# registers, and the uplink outputs then missed their 1 ns hold by 2 ns. The downlink mux stays by
-# its pad.
+# of the 3.5 ns insertion budget on clk_fe. The uplink mux stays where the placer puts it, among
+# the uplink registers: at the root, the builder padded the forwarded ul_clk_o with 23 delay
+# buffers to match them, and the uplink outputs then missed their 1 ns hold by 2 ns. The downlink
+# mux stays by its pad.
 set column_edge [dict create]
 foreach inst [$block getInsts] {
   set name [lindex [split [plain_name $inst] /] 0]
@@ -90,17 +90,24 @@ foreach bit {0 2} {
   set q_net [get_nets -of_objects [get_pins -of_objects $divider -filter "direction == output"]]
   set ticks {}
   foreach pin [get_pins -of_objects $q_net -filter "direction == input"] {
-    if {![string match u_clock_reset/u_*_mux/u_cell/* [get_full_name $pin]]} { lappend ticks $pin }
+    if {![string match *u_clock_reset/u_*_mux/u_cell/* [get_full_name $pin]]} { lappend ticks $pin }
   }
   if {$ticks eq {}} { error "no tick loads on [get_full_name $q_net]" }
   insert_buffer -buffer_cell sg13g2_buf_4 -net $q_net -load_pins $ticks -location $root_location \
     -buffer_name divider_ticks_$bit -net_name divider_tick_net_$bit
 }
 
+# Spine from each root gate to taps in the channels
+source [file dirname [info script]]/clock_spine.tcl
+
 detailed_placement
 
 # The builder moves a clock mux toward its sinks, which put 1.3 mm of wire between a divider and its
-# mux, so the root cells are fixed where they stand
+# mux, so the root cells are fixed where they stand. The spine's buffers stay where they were put.
+foreach inst $spine_cells {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
 set root_cells {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
@@ -113,16 +120,51 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# Liberty limits every net to a fanout of 8, clock nets included, so leaves are clustered by 8.
-# The builder stops with CTS-0118 on its dummy balancing loads, so it runs without them.
+# The builder grows a local tree under each spine tap and on the other clock nets that reach two or
+# more registers or macros, and nowhere else. It skips any net that holds one of its own buffer
+# types, so the spine's buf_16 is kept out of its list. Liberty limits every net to a fanout of 8,
+# clock nets included, so leaves are clustered by 8. The builder stops with CTS-0118 on its dummy
+# balancing loads, so it runs without them. At 200 um between buffers it left the H-tree's inner
+# levels unbuffered under three taps, and their first buffer drove 32 others. Clock wires are
+# estimated on Metal5, where the trunk rule puts them; the platform's clock estimate has four times
+# Metal5's resistance.
+set clock_pin_count [dict create]
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */u_sram/A_CLK]] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  dict incr clock_pin_count [get_full_name $net]
+}
+set clock_nets $spine_taps
+dict for {name count} $clock_pin_count {
+  set net [$block findNet $name]
+  if {$count < 2 || $net eq "NULL" || $net in $spine_taps} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} continue
+  lappend clock_nets $net
+}
+puts "tree: [llength $spine_taps] spine taps and [expr {[llength $clock_nets] - [llength $spine_taps]}] other clock nets"
+# The builder clones a clock driver whose sinks lie in far clusters unless it is fixed. It cloned the
+# uplink clock mux for the ul_clk_o pad, so that the forwarded clock no longer followed its master's
+# pin (STA-1062). Every driver of a listed net is fixed while the builder runs.
+set held_drivers {}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+    [$driver getInst] setPlacementStatus FIRM
+    lappend held_drivers [$driver getInst]
+  }
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_wire_rc -clock -layer Metal5
+set_max_transition 0.2 -clock_path [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
+  -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # The root cells are free again for repair, which resizes some of them
-foreach inst $root_cells {
+foreach inst [concat $root_cells $held_drivers] {
   $inst setPlacementStatus PLACED
 }
 detailed_placement

@@ -32,8 +32,14 @@ endef
 
 .PHONY: synth floorplan macros pdn place
 
+# Synthesis hashes only the design file's entries that it reads, so that a new bench run does not
+# rebuild the layout
 synth:
-	$(call flow_stage,synth,flow/synth.tcl $(DESIGN_JSON) $(flow_rtl),synth.v,yosys -c flow/synth.tcl)
+	@mkdir -p $(FLOW_OUT)
+	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
+	  json.dump({key: design.get(key) for key in ("top", "files", "inc", "defines", "macros", "clocks")}, sys.stdout, sort_keys=True)' \
+	  > $(FLOW_OUT)/synth_inputs.json
+	$(call flow_stage,synth,flow/synth.tcl $(FLOW_OUT)/synth_inputs.json $(flow_rtl),synth.v,yosys -c flow/synth.tcl)
 
 floorplan: synth
 	$(call flow_stage,floorplan,flow/floorplan.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/synth.hash,floorplan.odb,openroad -exit -no_init flow/floorplan.tcl)
@@ -52,12 +58,13 @@ place: pdn
 .PHONY: cts test_hold route finish gds
 
 cts: place
-	$(call flow_stage,cts,flow/cts.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/place.hash,cts.odb,openroad -exit -no_init flow/cts.tcl)
+	$(call flow_stage,cts,flow/cts.tcl flow/clock_spine.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/place.hash,cts.odb,openroad -exit -no_init flow/cts.tcl)
 
 test_hold: cts
 	$(call flow_stage,test_hold,flow/test_hold.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(test_constraints) $(FLOW_OUT)/cts.hash,test_hold.odb,bash -c '\
 	  FLOW_SDC=constraints/capture.sdc HOLD_FROM=cts HOLD_TO=capture_hold openroad -exit -no_init flow/test_hold.tcl && \
-	  FLOW_SDC=constraints/shift.sdc HOLD_FROM=capture_hold HOLD_TO=test_hold openroad -exit -no_init flow/test_hold.tcl')
+	  FLOW_SDC=constraints/shift.sdc HOLD_FROM=capture_hold HOLD_TO=shift_hold openroad -exit -no_init flow/test_hold.tcl && \
+	  FLOW_SDC=constraints/func.sdc HOLD_FROM=shift_hold HOLD_TO=test_hold openroad -exit -no_init flow/test_hold.tcl')
 
 route: test_hold
 	$(call flow_stage,route,flow/route.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/test_hold.hash,route.odb,openroad -exit -no_init flow/route.tcl)

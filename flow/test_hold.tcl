@@ -1,12 +1,17 @@
-# Hold repair in a test mode on the built tree
+# Hold repair in one mode at the fast corner on the built tree
 # The func constraints hold test mode and scan enable low, so the chains' Q-to-SCD paths, the
 # capture paths between func clock domains and the ports that the test muxes put on the scan clock
-# are never repaired for hold there. This session reads one test mode's constraints alone
-# (FLOW_SDC) and mends those paths; setup in the test modes has a 40 ns period to spare.
+# are never repaired for hold there. This session reads one mode's constraints alone (FLOW_SDC) and
+# mends those paths; setup in the test modes has a 40 ns period to spare. The func pass mends the
+# ports that the forwarded clocks time, which the two-corner sessions leave out (corners.tcl).
+# Only the fast corner is loaded, as sign-off times one corner at a time. With both corners in one
+# session the forwarded clocks took the slow corner's latency at the fast corner too: the fourth
+# full run's stage read -3.85 ns of hold that sign-off does not have, could not mend it, and left the
+# real misses on ul_data_o[1] and [2] (-0.13 ns in shift, -0.14 ns in capture) unrepaired.
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-read_corners $::env(HOLD_FROM)
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+read_corners $::env(HOLD_FROM) fast
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 
 estimate_parasitics -placement
@@ -21,7 +26,6 @@ write_db $out/$::env(HOLD_TO).odb
 estimate_parasitics -placement
 set report $out/$::env(HOLD_TO)_timing.txt
 file delete -force $report
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end >> $report
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end >> $report
-}
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay min -sort_by_slack -fields {slew cap} -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
