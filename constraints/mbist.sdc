@@ -14,16 +14,17 @@ source [file dirname [info script]]/ports_func.tcl
 # Scan data inputs
 # Scan enable is held low in this mode, so every scan flop takes D and nothing is captured at SCD.
 # The SCD setup arc's condition on SCE is not applied by the timer, so those paths are cut here.
-# The equivalence check, with scan enable held low, shows that the chains change nothing. The
-# downlink flops' SCD pins keep the crossing bound of the exceptions below, where a chain enters
-# them from a core flop.
+# The equivalence check, with scan enable held low, shows that the chains change nothing. Paths
+# between the downlink clock and the core keep the crossing bound of the exceptions below, where a
+# chain passes from one to the other, so only the paths from the core clocks and the chain inputs
+# into SCD are cut.
 set downlink_scan_data [lmap pin [get_pins -of_objects [all_registers -clock clk_dl] \
   -filter "lib_pin_name == SCD"] { get_full_name $pin }]
 set core_scan_data {}
 foreach pin [get_pins */SCD] {
   if {[get_full_name $pin] ni $downlink_scan_data} { lappend core_scan_data $pin }
 }
-set_false_path -to $core_scan_data
+set_false_path -from [get_clocks {clk_core clk_fe clk_ul clk_fe_o*}] -to $core_scan_data
 
 # rst_ni is asynchronous to every clock. It only reaches the reset synchronizers while test mode is
 # low; the bound keeps its deassertion within one core period of each synchronizer, and the

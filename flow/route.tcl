@@ -4,12 +4,14 @@ set ::clock_tree_built 1
 read_corners test_hold
 
 set block [ord::get_db_block]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
 
 # SRAM diodes
 # The kit's SRAM LEFs carry no antenna values, so the router's checker cannot see a long net that
-# ends on an SRAM gate or starts at an SRAM output. A diode is placed beside every SRAM input and
-# beside every gate that an SRAM drives.
+# ends on an SRAM gate or starts at an SRAM output. A diode is placed beside every SRAM pin and
+# beside every gate that an SRAM drives. The diode beside an output pin guards the Metal2 that runs
+# along the macro's pin edge: without it, two read-data nets stayed at ratios of 289 and 210 on
+# Metal2 after three repair rounds in the fourth full run.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 proc add_diode {net x y} {
@@ -28,6 +30,8 @@ foreach inst [$block getInsts] {
       lassign [$pin getAvgXY] found x y
       add_diode $net $x $y
     } elseif {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+      lassign [$pin getAvgXY] found x y
+      add_diode $net $x $y
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
@@ -66,6 +70,15 @@ repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 20 -cap_margin 20
 
 # A few repair buffers land over a macro, farther from a free site than the default search reaches
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Legalizing moved some repair buffers up to 355 um off the macros that their nets cross, which left
+# those nets long; the fifth run's extracted layout had 23 pins over the slew limit from it. The
+# moved nets are repaired once more on their new routes.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 estimate_parasitics -global_routing
