@@ -113,7 +113,16 @@ def place(free, name, boxes, pitch, margin, origin=(0, 0)):
     placed = top.child_instances() - before
     if not placed:
         cell.delete()
-    return remaining + untouched, placed
+        return remaining + untouched, placed
+
+    # fill_region keeps the margin only to fill in the same piece. Beside a cut, the next piece's
+    # remainder comes within half a grid gap of this fill (0.25 um on Metal2, 1.5 um on the
+    # TopMetals), so the fill is taken out of everything that is left.
+    shapes = top.begin_shapes_rec(layer(boxes[0][0], 22))
+    shapes.unselect_all_cells()
+    shapes.select_cells([cell.cell_index()])
+    filled = pya.Region(shapes)
+    return (remaining + untouched) - filled.sized(um(margin)), placed
 
 
 # Activ and GatPoly, outside every cell. Each step of 5.2 x 5 um holds an Activ square and a

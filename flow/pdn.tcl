@@ -82,9 +82,12 @@ proc placed_box {inst box} {
 # join to the ring. Each VDD and VSS pad gets a strap drawn here instead. VDD leaves its pad on
 # TopMetal2 and VSS on TopMetal1, the only layers on which the pads leave those rails open. The VDD
 # ring is the outer one, so a VSS strap crosses it on the layer that the ring side does not use.
-# Every strap sits in the widest slot that the other net's stripes leave within the pad. The supply
-# ports lie where the straps meet the pads' rails, since the grid checker does not follow a supply
-# through the pad from its bond pin.
+# The straps sit in the widest slot that the stripes of both nets leave within the pad, 5 um clear
+# of each. Next to a stripe of its own net a strap could stand under the TopMetal spacing, and across
+# one its TopVia2 array would overlap the array that pdngen put on the ring there. A slot is split
+# into straps of at most 25 um, 5 um apart, since TopMetal wider than 30 um needs slits (Slt.c).
+# The supply ports lie where the straps meet the pads' rails, since the grid checker does not follow
+# a supply through the pad from its bond pin.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
@@ -163,15 +166,18 @@ foreach inst [$block getInsts] {
     set vias [list [list $turn [expr {$pad_d0 - 1.0}]] [list $target_d0 $target_d1]]
   }
 
-  # Widest slot clear of the other net by 5 um
+  # Widest slot clear of the stripes by 5 um. The rings of the strap's own net are where it lands.
   set blocked {}
   foreach piece $pieces {
     lassign $piece layer d0 d1
-    foreach wire [[$block findNet $other] getSWires] {
-      foreach shape [$wire getWires] {
-        if {[$shape isVia] || [$shape getTechLayer] ne $metal($layer)} continue
-        lassign [side_span $side [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] a0 a1 e0 e1
-        if {$e1 > $d0 && $e0 < $d1} { lappend blocked [list [expr {$a0 - 5.0}] [expr {$a1 + 5.0}]] }
+    foreach supply [list $other $net] {
+      foreach wire [[$block findNet $supply] getSWires] {
+        foreach shape [$wire getWires] {
+          if {[$shape isVia] || [$shape getTechLayer] ne $metal($layer)} continue
+          if {$supply eq $net && [$shape getWireShapeType] eq "RING"} continue
+          lassign [side_span $side [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] a0 a1 e0 e1
+          if {$e1 > $d0 && $e0 < $d1} { lappend blocked [list [expr {$a0 - 5.0}] [expr {$a1 + 5.0}]] }
+        }
       }
     }
   }
@@ -192,29 +198,43 @@ foreach inst [$block getInsts] {
     error "no room for a strap from [$inst getName] to the $net ring"
   }
 
-  # Strap, vias, and the supply port where the strap meets the pad's rail
-  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach piece $pieces {
-    lassign $piece layer d0 d1
-    odb::dbSBox_create $wire $metal($layer) {*}[side_box $side $slot_a0 $slot_a1 $d0 $d1] STRIPE
+  # Straps of at most 25 um in the slot, on the 0.01 um grid
+  set gap 5.0
+  set count [expr {int(ceil(($slot_a1 - $slot_a0 + $gap) / (25.0 + $gap)))}]
+  set strap_width [expr {floor(($slot_a1 - $slot_a0 - ($count - 1) * $gap) / $count * 100.0) / 100.0}]
+  set straps {}
+  for {set i 0} {$i < $count} {incr i} {
+    set a0 [expr {$slot_a0 + $i * ($strap_width + $gap)}]
+    lappend straps [list $a0 [expr {$a0 + $strap_width}]]
   }
-  foreach overlap $vias {
-    lassign [side_box $side [expr {$slot_a0 + 1.0}] [expr {$slot_a1 - 1.0}] {*}$overlap] x0 y0 x1 y1
-    for {set x [expr {$x0 + 1250}]} {$x <= $x1 - 1250} {incr x 2500} {
-      for {set y [expr {$y0 + 1250}]} {$y <= $y1 - 1250} {incr y 2500} {
-        odb::dbSBox_create $wire $cut $x $y STRIPE
-      }
-    }
-  }
+
+  # Straps, vias, and the supply port where each strap meets the pad's rail
   set port [$block findBTerm $net]
   if {$port eq "NULL"} {
     set port [odb::dbBTerm_create [$block findNet $net] $net]
     $port setSigType [[$block findNet $net] getSigType]
     $port setIoType INOUT
   }
-  set terminal [odb::dbBPin_create $port]
-  odb::dbBox_create $terminal $metal($pad_layer) {*}[side_box $side $slot_a0 $slot_a1 $rail_d0 $rail_d1]
-  $terminal setPlacementStatus FIRM
+  foreach strap $straps {
+    lassign $strap a0 a1
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach piece $pieces {
+      lassign $piece layer d0 d1
+      odb::dbSBox_create $wire $metal($layer) {*}[side_box $side $a0 $a1 $d0 $d1] STRIPE
+    }
+    foreach overlap $vias {
+      lassign [side_box $side [expr {$a0 + 1.0}] [expr {$a1 - 1.0}] {*}$overlap] x0 y0 x1 y1
+      for {set x [expr {$x0 + 1250}]} {$x <= $x1 - 1250} {incr x 2500} {
+        for {set y [expr {$y0 + 1250}]} {$y <= $y1 - 1250} {incr y 2500} {
+          odb::dbSBox_create $wire $cut $x $y STRIPE
+        }
+      }
+    }
+    set terminal [odb::dbBPin_create $port]
+    odb::dbBox_create $terminal $metal($pad_layer) {*}[side_box $side $a0 $a1 $rail_d0 $rail_d1]
+    $terminal setPlacementStatus FIRM
+  }
+  puts "pdn: [$inst getName] $net $side, [llength $straps] straps of [format %.2f $strap_width] um from [format %.2f $slot_a0] um"
 }
 
 # I/O supply ports on the rails of the I/O supply pads, which the pads join among themselves by
