@@ -1,4 +1,4 @@
-# Fill cells, the final database, DEF and netlist, and extracted timing at both corners
+# Fill cells, the finished database, DEF and netlist, and extracted timing at both corners
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_corners route
@@ -10,17 +10,18 @@ global_connect
 check_placement -verbose
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
+write_db $out/finish.odb
+write_def $out/finish.def
+write_verilog $out/finish.v
 
 # Extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/final.spef
+write_spef $out/finish.spef
+read_spef $out/finish.spef
 corner_slack "final"
 
-set report $out/final_timing.txt
+set report $out/finish_timing.txt
 file delete -force $report
 foreach corner {slow fast} {
   report_clock_latency -scenes $corner >> $report

@@ -55,7 +55,7 @@ place: pdn
 
 # Stages after placement: clock tree, routing, fill and the GDS. Their timing is repaired and
 # reported at the slow and fast corners.
-.PHONY: cts test_hold route finish gds
+.PHONY: cts test_hold route finish eco gds
 
 cts: place
 	$(call flow_stage,cts,flow/cts.tcl flow/clock_spine.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/place.hash,cts.odb,openroad -exit -no_init flow/cts.tcl)
@@ -70,7 +70,12 @@ route: test_hold
 	$(call flow_stage,route,flow/route.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/test_hold.hash,route.odb,openroad -exit -no_init flow/route.tcl)
 
 finish: route
-	$(call flow_stage,finish,flow/finish.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/route.hash,final.odb,openroad -exit -no_init flow/finish.tcl)
+	$(call flow_stage,finish,flow/finish.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/route.hash,finish.odb,openroad -exit -no_init flow/finish.tcl)
 
-gds: finish
-	$(call flow_stage,gds,flow/gds.py flow/fill.py $(FLOW_OUT)/finish.hash,final.gds,klayout -zz -r flow/gds.py)
+# Repair on the finished database, one corner per session, and a new detailed route. It writes the
+# final database, DEF, netlist and extraction.
+eco: finish
+	$(call flow_stage,eco,flow/eco.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(test_constraints) constraints/mbist.sdc $(FLOW_OUT)/finish.hash,final.odb,openroad -exit -no_init flow/eco.tcl)
+
+gds: eco
+	$(call flow_stage,gds,flow/gds.py flow/fill.py $(FLOW_OUT)/eco.hash,final.gds,klayout -zz -r flow/gds.py)

@@ -41,6 +41,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The read-data registers right after the SRAMs drive gates in the channel over long Metal2 runs
+# from the macro's pin edge. In the sixth run one such run was joined to its driver only through
+# Metal3, so 324 um of Metal2 hung on a gate alone (bank_rdata[488], ratio 318). Each of their
+# loads gets a diode beside it as well.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$pin getMTerm] getIoType] ne "OUTPUT"} continue
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || ![[$register getMaster] isSequential]} continue
+      foreach output [$register getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach gate [[$output getNet] getITerms] {
+          if {[$gate isInputSignal] && ![[[$gate getInst] getMaster] isBlock]} {
+            lassign [[$gate getInst] getLocation] x y
+            add_diode [$output getNet] $x $y
+          }
+        }
+      }
+    }
+  }
+}
 puts "SRAM diodes: $diode_count"
 global_connect
 detailed_placement

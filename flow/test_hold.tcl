@@ -17,6 +17,26 @@ set mode [file rootname [file tail $::env(FLOW_SDC)]]
 estimate_parasitics -placement
 corner_slack "$mode, before"
 repair_timing -hold -hold_margin 0.05
+
+# The repair stopped at -0.67 ns on the uplink outputs in func mode (RSZ-0064). An output port
+# still short of the margin gets a delay cell ahead of its pad, a round at a time.
+set delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[$endpoint is_top_level_port]} { lappend short $endpoint }
+  }
+  if {$short eq {}} break
+  foreach port $short {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+    set input [get_pins [get_full_name $pad]/c2p]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] -load_pins $input \
+      -buffer_name port_hold_$delay_cells -net_name port_hold_net_$delay_cells
+    incr delay_cells
+  }
+}
+puts "$mode: $delay_cells delay cells ahead of output pads"
 corner_slack "$mode, hold repaired"
 
 detailed_placement

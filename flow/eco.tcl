@@ -1,0 +1,270 @@
+# Timing, electrical and antenna repair on the finished database
+# Run without ECO_STEP, the script starts one OpenROAD session for each step below. Timing is
+# loaded one corner at a time: with both corners in a session the forwarded and divided clocks took
+# the slow corner's latency at the fast corner too, which showed hold misses that sign-off does not
+# have and hid the real ones on ul_data_o.
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+set script [info script]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+set report $out/eco_timing.txt
+set report_modes {func shift capture mbist}
+
+proc session {step corner sdc from to} {
+  set start [clock seconds]
+  exec env ECO_STEP=$step ECO_CORNER=$corner FLOW_SDC=$sdc ECO_FROM=$from ECO_TO=$to \
+    openroad -exit -no_init $::script >@ stdout 2>@ stderr
+  puts "eco $step $corner [file tail $sdc]: [expr {[clock seconds] - $start}] s"
+}
+
+if {$step eq "all"} {
+  set start [clock seconds]
+  session extract slow constraints/func.sdc finish eco_input
+  session repair slow constraints/func.sdc finish eco_setup
+  session repair fast constraints/func.sdc eco_setup eco_hold_func
+  session repair fast constraints/shift.sdc eco_hold_func eco_hold_shift
+  session repair fast constraints/capture.sdc eco_hold_shift eco_hold
+  session route slow constraints/func.sdc eco_hold final
+  foreach mode $report_modes {
+    foreach corner {slow fast} {
+      session report $corner constraints/$mode.sdc final $report
+    }
+  }
+  puts "eco: [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Cells of the finished database
+# Each later step compares the database with this list to find the cells that the ECO added,
+# resized or moved.
+set cell_list $out/eco_cells.txt
+proc changed_insts {} {
+  set handle [open $::cell_list]
+  set before [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {$line ne ""} { dict set before [lindex $line 0] [lrange $line 1 3] }
+  }
+  close $handle
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Signal nets on those cells
+proc changed_nets {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Extracted parasitics for one corner
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and
+# keeps the resistance, so the flow does the same. Each adjust_rc scales the extraction itself, not
+# the result of the one before.
+proc write_corner_spefs {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::out/$prefix.spef
+  adjust_rc -res_factor 1 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::out/${prefix}_slow.spef
+  adjust_rc -res_factor 1 -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $::out/${prefix}_fast.spef
+}
+
+# Legal places for the new and resized cells
+# Every other cell is LOCKED while the placer runs, so that it moves only what the ECO touched, and
+# gets its own status back afterwards.
+proc place_changed {} {
+  set changed [changed_insts]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+switch $step {
+  extract {
+    # Cell list and input parasitics
+    # Extraction drops the router's patches from the database that it runs on, so it runs in a
+    # session of its own that writes no database.
+    read_db $out/$from.odb
+    set handle [open $cell_list w]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+      puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    close $handle
+    write_corner_spefs $to
+  }
+
+  repair {
+    read_corners $from $corner
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
+    if {$from eq "finish"} {
+      remove_fillers
+    }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+    # Extracted parasitics, with placement estimates where an earlier step changed a net
+    # The resizer keeps the extraction and estimates only the nets that it changes, from placement.
+    # Estimates from global routes stopped with RSZ-0074 on a net whose route reached only one of
+    # its two pins. A single net can only be estimated once the estimator has run on the whole
+    # design, so that runs first and the extraction replaces it.
+    estimate_parasitics -placement
+    read_spef $out/eco_input_$corner.spef
+    set estimated 0
+    dict for {name net} [changed_nets [changed_insts]] {
+      set timing_net [get_nets -quiet [string map {\\/ /} $name]]
+      if {$timing_net ne ""} {
+        est::estimate_parasitic_net $timing_net
+        incr estimated
+      }
+    }
+    puts "estimated nets: $estimated"
+    corner_slack "$mode $corner, before"
+    global_route -start_incremental
+
+    if {$corner eq "slow"} {
+      # The test-mode and scan-enable nets are repaired with their case analysis lifted, as in
+      # routing
+      unset_case_analysis [get_ports {test_mode_i scan_en_i}]
+      repair_design -slew_margin 20 -cap_margin 20
+      set_case_analysis 0 [get_ports {test_mode_i scan_en_i}]
+      corner_slack "$mode $corner, design repaired"
+
+      # Buffer removal would merge extracted nets, so it is left out
+      repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+      corner_slack "$mode $corner, setup repaired"
+    } else {
+      repair_timing -hold -hold_margin 0.05
+      corner_slack "$mode $corner, hold repaired"
+    }
+
+    place_changed
+    global_route -end_incremental
+    write_db $out/$to.odb
+  }
+
+  route {
+    read_db $out/$from.odb
+    set block [ord::get_db_block]
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+    # Wires
+    # The router is given every net again and keeps the guides. Routed on top of the old wires, with
+    # only the nets of changed cells stripped, it left 146 nets that no cell touched with less
+    # extracted capacitance than before, and clknet_5_24_0_clk_temporal_regs open where 130 um of
+    # its Metal4 was gone. Slow setup then read -0.64 ns against -0.27 before the ECO.
+    set nets [changed_nets [changed_insts]]
+    set stripped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
+    }
+    puts "nets of changed cells: [dict size $nets], wires removed: $stripped"
+
+    detailed_route -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1
+
+    # Antennas on the new routes, up to two rounds as in routing
+    foreach margin {20 20} {
+      if {[check_antennas] == 0} break
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $margin
+      global_connect
+      detailed_route -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1
+    }
+    set antenna_nets [check_antennas -report_file $out/eco_antennas.rpt]
+
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+
+    write_db $out/$to.odb
+    write_def $out/$to.def
+    write_verilog $out/$to.v
+    write_corner_spefs $to
+
+    # Cells that the ECO added or resized
+    set handle [open $cell_list]
+    set before [dict create]
+    foreach line [split [read $handle] "\n"] {
+      if {$line ne ""} { dict set before [lindex $line 0] [lindex $line 1] }
+    }
+    close $handle
+    set added [dict create]
+    set resized 0
+    set moved 0
+    foreach inst [changed_insts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $before $name]} {
+        dict incr added $master
+      } elseif {[dict get $before $name] ne $master} {
+        incr resized
+      } else {
+        incr moved
+      }
+    }
+    set handle [open $report w]
+    puts $handle "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lsort -stride 2 -index 1 -integer -decreasing $added] { }])"
+    puts $handle "cells resized: $resized, moved only: $moved"
+    puts $handle "nets of changed cells: [dict size $nets]"
+    puts $handle "antenna nets: $antenna_nets"
+    set markers [open $out/eco_drc.rpt]
+    puts $handle "router markers: [regexp -all {violation type} [read $markers]]"
+    close $markers
+    close $handle
+  }
+
+  report {
+    # Timing of one mode at one corner, with the extraction scaled as sign-off scales it. The
+    # finished database is timed on the ECO's input extraction.
+    read_corners $from $corner
+    read_spef $out/[expr {$from eq "finish" ? "eco_input" : $from}]_$corner.spef
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set handle [open $to a]
+    puts $handle "\n$mode $corner: setup [sta::format_time $setup 3] ns\
+      (tns [sta::format_time [sta::total_negative_slack_cmd max] 3]), hold [sta::format_time $hold 3] ns\
+      (tns [sta::format_time [sta::total_negative_slack_cmd min] 3]), over max slew\
+      [sta::max_slew_violation_count], over max capacitance [sta::max_capacitance_violation_count]"
+    close $handle
+    report_checks -path_delay max -group_path_count 3 -format end >> $to
+    report_checks -path_delay min -group_path_count 3 -format end >> $to
+    # The fanout check crashed OpenROAD in a session with one corner, so sign-off alone judges fanout
+    report_check_types -max_slew -max_capacitance -violators >> $to
+  }
+}
