@@ -99,3 +99,14 @@ load_ff = 5000.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 81920
+
+# Outline at RTL freeze: core utilization 52% gives a 3420.9 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 11710000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.8333
+max = 1.2
