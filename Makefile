@@ -54,9 +54,10 @@ picture: place
 	PICTURE_DB=$(FLOW_OUT)/place.odb PICTURE_BOXES=$(FLOW_OUT)/place.boxes openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log
 	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_OUT)/place.boxes -rd png=$(FLOW_OUT)/place.png
 
-final-picture: finish
+final-picture: eco
 	PICTURE_DB=$(FLOW_OUT)/final.odb PICTURE_BOXES=$(FLOW_OUT)/final.boxes openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/final_picture.log
 	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_OUT)/final.boxes -rd png=$(FLOW_OUT)/final.png
 
 include flow/flow.mk
 include checks/scan.mk checks/verif.mk checks/capture.mk checks/physical.mk checks/power.mk
+include flow/handoff.mk

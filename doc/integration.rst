@@ -1,50 +1,380 @@
 Integration notes
 =================
 
-``emgc_chip`` is a packaged die with its own pad ring, so integration means the
-board and the host software. The pins, timing and registers are in
-*lanciano-emgc interface*; this page collects what a board designer and a host
-programmer need beyond that.
+``emgc_chip`` is a packaged die with its own ring of 72 IHP SG13G2 IO cells,
+so integration means the board, the tester and the host software. The chip
+takes four 256-channel front ends on the west side, talks to the host over an
+8-bit uplink and a 4-bit downlink on the east side, has JTAG and the test pins
+on the north side and its clock and reset on the south side. The pins, packet
+formats and registers are specified in *lanciano-emgc interface*. This page
+collects what a board designer, a test engineer and a host programmer need
+beyond that, and what the hand-off files are.
 
-Supplies and pads
+Figures below come from the fourth full run (run record *Fourth full run: root
+buffers under the clock root*) unless they say otherwise. That run is not the
+final one, and every such figure is to be updated from the final run before
+release.
+
+Pads and supplies
 -----------------
 
-The ring holds 72 kit IO cells: 46 signal pads, six core VDD and six VSS pads
-(at least one of each on every side) and seven pairs of IO supply pads. The
-core runs at 1.2 V and the IO cells at 3.3 V. Every core supply pad must be
-bonded, because the core ring is fed only through them and the static drop
-budget assumes all twelve. The east side carries the uplink's eight outputs at
-51.2 MHz and has the extra IO supply pair.
+The core runs at 1.2 V (``VDD``, ``VSS``) and the IO cells at 3.3 V
+(``IOVDD``, ``IOVSS``). There are six core pad pairs, at least one on every
+side, and seven IO pad pairs. The core ring is fed only through the core
+pads, and the static drop figure below assumes all twelve, so every core
+supply pad must be bonded. Each pad has a 70 um square bond pad directly
+outside it. The bond pads are in the GDS, and the LEF abstract gives the pad
+pins at the inner edge of the bond pads.
 
-Every output is a 16 mA cell and is timed into a 5 pF board load. The output
-pads' Liberty limit is lower than that, so their outer pins are held to the
-range of the cells' timing tables instead.
+Pads stand at equal pitch between the corner cells, in this order (west and
+east from south to north, north and south from west to east):
+
+======  =====  ========  ===========================================================================
+side    pads   pitch     order
+======  =====  ========  ===========================================================================
+west    29     95.9 um   IOVSS, IOVDD, fe_data_i[0:3], fe_clk_o[0], VDD, VSS, fe_data_i[4:7],
+                         fe_clk_o[1], fe_sync_o, IOVDD, IOVSS, fe_data_i[8:11], fe_clk_o[2], VDD,
+                         VSS, fe_data_i[12:15], fe_clk_o[3]
+east    26     107 um    IOVSS, IOVDD, dl_clk_i, dl_valid_i, dl_data_i[0:3], VDD, VSS,
+                         ul_data_o[0:3], IOVDD, IOVSS, ul_clk_o, ul_valid_o, ul_data_o[4:7], VDD,
+                         VSS, IOVDD, IOVSS
+north   11     253 um    test_mode_i, scan_en_i, IOVDD, IOVSS, tck_i, tms_i, VDD, VSS, tdi_i,
+                         tdo_o, trst_ni
+south   6      see note  IOVDD, IOVSS, VDD, VSS, rst_ni, clk_i
+======  =====  ========  ===========================================================================
+
+``clk_i`` is placed in line with the clock trunk (pad centre at x = 2165 um),
+and the other five south pads share the length west of it. The die is
+3420.9 um square. The LEF abstract gives the signal pins' positions, and the
+GDS every pad's.
+
+Every output is the kit's 16 mA cell, timed into a 5 pF board load. The
+inputs have no pull resistors, so ``rst_ni``, ``trst_ni``, ``test_mode_i`` and
+``scan_en_i`` need a defined level from the board at all times.
+``test_mode_i`` and ``scan_en_i`` are tied low in normal operation.
+
+Power-up and reset
+------------------
+
+The chip has no power-on reset. The logic is not trusted until ``rst_ni`` has
+been released with the clocks running, so the core itself needs no order
+between ``VDD`` and ``IOVDD``. We have not checked whether the kit's IO cells
+need one. The sequence is:
+
+1. Ramp both supplies with ``rst_ni`` and ``trst_ni`` held low, ``tms_i``
+   high, and ``test_mode_i`` and ``scan_en_i`` low.
+2. Start ``clk_i``, ``dl_clk_i`` and ``tck_i``.
+3. With the clocks running, keep the resets low for at least their minimum
+   length (table below), then release them. ``tms_i`` stays high while
+   ``trst_ni`` rises and for one TCK cycle after.
+4. Wait 11 us while the electrode map is loaded with the identity (1,024
+   core cycles plus the synchronizers).
+5. Optionally run memory BIST through JTAG (section *Memory BIST*). The map is
+   loaded with the identity again after it.
+6. Write the electrode map over the downlink, one packet per channel (1,024
+   packets of eight nibbles, about 330 us at 25 MHz), then CODER.
+7. Write CONTROL.RUN = 1. Acquisition begins at the next frame, and the first
+   packets of block 0 arrive about one block period (0.8 ms) later.
+
+To stop, write CONTROL.RUN = 0 and wait until STATUS.STATE is IDLE again
+(about three block periods, 2.5 ms). The last sample can be decoded from then
+on.
+
+=========  ==========  ========================================================
+reset      minimum     note
+=========  ==========  ========================================================
+rst_ni     200 ns      core, front-end, uplink and downlink domains. Each
+                       domain takes a transfer from the third rising edge of
+                       its own clock after the release
+trst_ni    100 ns      the TAP alone, with ``tms_i`` high as above. Five TCK
+                       cycles with ``tms_i`` high also reset the TAP
+=========  ==========  ========================================================
+
+A single domain can be held in reset through the TAP's DOMAIN_RESET
+register, as the interface document describes.
 
 Clocks
 ------
 
-``clk_i`` must be 102.4 MHz for the frame to last 100 us; the chip has no PLL.
-``dl_clk_i`` (25 MHz at most) and ``tck_i`` (10 MHz at most) may run from any
-source. The front-end clocks and the uplink clock are divided from ``clk_i`` and
-forwarded, so a receiver of ``ul_data_o`` should sample with ``ul_clk_o`` and
-not with a clock of its own.
+The chip has no PLL. ``clk_i`` must be 102.4 MHz for a frame to last
+100 us. The front-end and uplink clocks are divided from it and forwarded,
+and each data port is timed against its own forwarded clock at the pins, so
+a receiver of ``ul_data_o`` samples with ``ul_clk_o`` and a front end sends
+with ``fe_clk_o``.
 
-Bring-up sequence
+=============  =========  ================  ========================================
+pin            direction  frequency         source
+=============  =========  ================  ========================================
+clk_i          in         102.4 MHz         board oscillator; 25 MHz in scan test
+dl_clk_i       in         25 MHz at most    host, asynchronous to ``clk_i``
+tck_i          in         10 MHz at most    JTAG controller, asynchronous
+fe_clk_o[3:0]  out        12.8 MHz          ``clk_i`` / 8, one pad per front end
+ul_clk_o       out        51.2 MHz          ``clk_i`` / 2
+=============  =========  ================  ========================================
+
+The forwarded clocks leave the chip some nanoseconds after the ``clk_i`` edge
+that makes them. Only their relation to their own data matters to the board,
+but the delay shows how far apart the chip's and the board's view of an edge
+are. From the ``clk_i`` pin to the pad pin, with a 5 pF load and the 5%
+derate (``make handoff``, ``emgc_chip_CORNER_clocks.txt``, fourth run):
+
+=============  ============  ============  ============
+pin            slow (ns)     typical (ns)  fast (ns)
+=============  ============  ============  ============
+fe_clk_o[3:0]  5.35 to 6.01  3.32 to 3.74  2.32 to 2.63
+ul_clk_o       see below     see below     see below
+=============  ============  ============  ============
+
+Inside the chip, the insertion delay from the ``clk_i`` pin to the registers
+was 3.80 ns at the slow corner on the crossbar branch (``make
+insertion-check``), against the specification's 3.5 ns.
+
+In the fourth run ``ul_clk_o`` was driven by a second uplink clock mux beside
+the pad, while the SDC defines ``clk_ul``, the source of ``clk_ul_o``, on the
+first one. The timer therefore found no path from ``clk_ul`` to the pad and
+put an ideal edge there, so that run's func-mode uplink budgets were not
+really measured. We timed the same layout by hand with the second mux as the
+clock's source. The pad is then reached 2.29 ns after ``clk_i`` at the fast
+corner and 5.36 ns at the slow one, and the uplink misses its 1 ns hold budget
+by 0.48 ns at the fast corner (``ul_data_o[1]``) while meeting it by 0.73 ns at
+the slow corner. ``make handoff-clocks`` fails wherever a forwarded clock is
+not reached from its master, as on this layout, so the final run shows whether
+the constraints name the mux that drives the pad. The ``ul_clk_o`` row of the
+table and the uplink margins are to be taken from the final run.
+
+Port budgets
+------------
+
+Every budget is at the pins and against the clock in the right-hand column.
+Input budgets give the window in which the board may change the input after
+the clock's rising edge. Output budgets give the setup and hold that the
+receiver may ask for. The SDC files in the hand-off hold the same figures.
+
+==========================  ======  ==============================  ==============
+ports                       mode    budget                          against
+==========================  ======  ==============================  ==============
+fe_data_i[4k+3:4k]          func    changes 2 ns to 35 ns after     fe_clk_o[k]
+fe_sync_o                   func    10 ns setup, 2 ns hold          fe_clk_o[0]
+ul_data_o[7:0], ul_valid_o  func    9 ns setup, 1 ns hold           ul_clk_o
+dl_data_i[3:0], dl_valid_i  func    changes 0 ns to 16 ns after     dl_clk_i
+tdi_i, tms_i                all     changes 0 ns to 45 ns after     tck_i
+tdo_o                       all     45 ns setup, 0 ns hold          tck_i
+fe_data_i[4k+3:4k]          shift   changes 0 ns to 16 ns after     fe_clk_o[k]
+fe_sync_o                   shift   16 ns setup, 0 ns hold          fe_clk_o[0]
+ul_data_o[7:0], ul_valid_o  shift   16 ns setup, 0 ns hold          ul_clk_o
+dl_data_i[3:0], dl_valid_i  shift   changes 0 ns to 16 ns after     clk_i
+==========================  ======  ==============================  ==============
+
+The shift budgets are 40% of the 40 ns scan period, and in shift mode the
+forwarded clock pads carry ``clk_i``. The capture state of scan test uses the
+shift budgets.
+
+``rst_ni`` and ``trst_ni`` are asynchronous. ``test_mode_i`` and
+``scan_en_i`` are static in every mode, so their own switching is not timed
+(see *Scan test*). Mode ``mbist`` has the same port budgets as func.
+
+The fourth run met every port budget of func and mbist that it measured
+(see the uplink above). In shift mode ``ul_data_o[1]`` and ``[2]`` miss their
+0 ns hold by up to 0.132 ns at the fast corner, and in the capture mode by
+0.142 ns.
+
+Timing models
+-------------
+
+``views/`` holds the LEF abstract and a Liberty model of the chip at the slow
+(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, SRAM at -55 C)
+corners in func mode. Each model is written by OpenROAD's
+``write_timing_model`` in a session with that corner alone, from the final
+database, the hand-off SPEF and ``constraints/func.sdc``. The SDC gives
+every input a 0.5 ns edge and no driving cell, so the models hold for that
+edge at the pins.
+
+The models carry the clock-tree paths of ``clk_i``, ``dl_clk_i`` and
+``tck_i``, setup and hold of the downlink and JTAG inputs, the clock-to-output
+of ``tdo_o`` and the reset checks. The generator cannot relate a divided clock
+to a chip port, so the forwarded clocks and the ports timed against them
+(``fe_data_i``, ``fe_sync_o``, ``ul_data_o``, ``ul_valid_o``) carry no arcs.
+Their timing is given by the budgets above, the SDC and the clock delays
+that ``make handoff`` reports. The forwarded clocks are defined on output
+ports in the SDC, and a model written with them relates those pins to
+themselves, so they are removed from the session before the model is written.
+In the fourth run's models ``ul_clk_o`` has an arc from ``clk_i`` only
+because the second uplink mux (see *Clocks*) is not on a defined clock.
+
+Scan test
+---------
+
+Scan test runs with ``test_mode_i`` high. Every scan flop is then clocked from
+``clk_i`` through the test muxes, the dividers are bypassed, the root clock
+gates are open and the domain resets come straight from ``rst_ni``. The eight
+chains enter on ``fe_data_i[7:0]`` and leave on ``ul_data_o[7:0]``, chain
+``k`` on bit ``k``. The TAP stays on ``tck_i`` and is not on a chain. The
+forwarded clock pads carry ``clk_i`` in this mode.
+
+The chains hold 5,621 flops and 11 lockup latches. A lockup latch passes its
+bit in the same cycle, so a chain's length in shift cycles is its flop count.
+The order of every chain is in ``scan_chains.txt`` of the hand-off.
+
+=====  ============  ============  =====  =======
+chain  scan in       scan out      flops  lockups
+=====  ============  ============  =====  =======
+0      fe_data_i[0]  ul_data_o[0]  703    1
+1      fe_data_i[1]  ul_data_o[1]  703    1
+2      fe_data_i[2]  ul_data_o[2]  703    1
+3      fe_data_i[3]  ul_data_o[3]  703    2
+4      fe_data_i[4]  ul_data_o[4]  703    1
+5      fe_data_i[5]  ul_data_o[5]  702    1
+6      fe_data_i[6]  ul_data_o[6]  702    3
+7      fe_data_i[7]  ul_data_o[7]  702    1
+=====  ============  ============  =====  =======
+
+Shift and capture run at 25 MHz at most (40 ns). A pattern goes as follows:
+
+1. Hold ``test_mode_i`` high and ``rst_ni`` high. Leave ``dl_clk_i`` and
+   ``tck_i`` still or running, since neither reaches a chain.
+2. With ``scan_en_i`` high, apply 703 ``clk_i`` cycles. In each, drive the
+   next bit of every chain on ``fe_data_i[7:0]`` ahead of the rising edge and
+   strobe ``ul_data_o[7:0]`` ahead of the next one, within the shift budgets
+   above. A bit driven in cycle ``t`` appears on ``ul_data_o[k]`` after the
+   rising edge of cycle ``t + L - 1`` for a chain of ``L`` flops. The five
+   703-flop chains set the length, and the 702-flop chains take one filler bit
+   first.
+3. Take ``scan_en_i`` low and apply one ``clk_i`` cycle to capture.
+4. Take ``scan_en_i`` high again. The next pattern's 703 shift cycles unload
+   this one's response.
+
+A pattern therefore takes 704 cycles, 28.16 us at 25 MHz. The switching of
+``scan_en_i`` is not timed, so a full ``clk_i`` period should separate each
+change from the next rising edge. Patterns must come from an ATPG tool run on
+the hand-off netlist, and the project delivers none.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all twelve SRAMs in parallel at the core clock, in
+normal operation with ``test_mode_i`` and ``scan_en_i`` low. It is started and
+read through JTAG.
+
+======  ============  ====  ==================================================
+IR      instruction   DR    use
+======  ============  ====  ==================================================
+0x1     IDCODE        32    0x1E3C0001, the instruction after a TAP reset
+0x2     STATUS        32    bit 11 BIST_BUSY, bits 10:8 STATE
+0x3     MBIST         16    update bit 0 = 1 requests a run, bit 1 selects the
+                            checkerboard background; capture gives the result
+======  ============  ====  ==================================================
+
+The MBIST data register on capture has bit 0 DONE, bit 1 FAIL, bit 2 BUSY and
+bits 14:3 one fail flag per memory, in the order ``u_map``, ``u_t1``,
+``u_t2``, ``u_t3``, ``u_bank0a``, ``u_bank0b``, ``u_bank1a``, ``u_bank1b``,
+``u_bank2a``, ``u_bank2b``, ``u_bank3a``, ``u_bank3b``. A clean run reads
+``0x0001``. A fault in ``u_t2`` alone reads ``0x0023`` (DONE, FAIL and bit 5).
+
+The procedure, with ``clk_i`` at 102.4 MHz and the chip in IDLE:
+
+1. Reset the TAP (``trst_ni`` or five TCK cycles with ``tms_i`` high) and
+   go to Run-Test/Idle.
+2. IR scan 0x3, then DR scan 16 bits with bit 0 set (and bit 1 for the
+   checkerboard). The run is requested at Update-DR. A request outside IDLE
+   waits until IDLE.
+3. Keep the IR at MBIST and repeat 16-bit DR scans until bit 0 (DONE) is
+   read. BUSY is read until then.
+4. The last capture is the result. STATUS.BIST_BUSY is low again.
+
+A run takes about 10,300 core cycles (ten accesses at each of 1,024 addresses),
+about 101 us. A 16-bit DR scan takes 21 TCK cycles (2.1 us at 10 MHz), so
+polling adds little. The map is loaded with the identity after the run, and a
+start or map write waits until then.
+
+Netlist simulations
+-------------------
+
+``make handoff`` runs the project's two netlist simulations on the hand-off
+netlist, through the same targets as the project's own checks.
+
+``handoff-scan`` (``scan-check``) shifts a random section and a ``0011``
+pattern, four chain lengths in all (2,812 cycles after the reset), through all
+eight chains in Verilator with the kit's cell models and compares every bit
+that comes out. It proves that every chain is connected in its listed order
+from its input pad to its output pad with the lengths above, and that every
+flop passes both transitions. It does not prove shift timing (the simulation
+has no delays), capture, or any fault coverage.
+
+``handoff-mbist`` (``mbist-check``) resets the chip, reads IDCODE and runs
+BIST twice through the JTAG pins with the kit's SRAM models, once with each
+background, then repeats the runs with one bit of ``u_t2`` stuck at 1. It
+proves that the TAP, the controller, the twelve collars and the macro
+connections in the netlist work together, that a clean run reads ``0x0001``
+and that a stuck bit is flagged in its memory alone. Verilator is two-state
+and has no delays, so the run sees no unknown value and no timing. The
+at-speed timing of BIST is covered by the sign-off's mbist mode instead.
+
+Results on the hand-off netlist of the fourth run (``make handoff`` with
+``FLOW_OUT`` set to that run's folder):
+
+=============  ===============================================================
+simulation     result
+=============  ===============================================================
+handoff-scan   pass: every chain 0 of 2,110 or 2,111 bits wrong, 1,037 to
+               1,072 toggles at its output
+handoff-mbist  pass: ``0x0001`` with both backgrounds, DONE seen 10,475 and
+               10,690 core cycles after the request; with the stuck bit
+               ``0x0023`` in both runs
+=============  ===============================================================
+
+The DONE figures include the polling interval of the testbench, one DR scan
+of about 215 core cycles.
+
+Power and IR drop
 -----------------
 
-1. Hold ``rst_ni`` and ``trst_ni`` low for at least 200 ns with ``clk_i``,
-   ``dl_clk_i`` and ``tck_i`` running, ``test_mode_i`` and ``scan_en_i`` low.
-2. Release both. Wait 11 us while the map is loaded with the identity.
-3. Optionally run memory BIST through JTAG (MBIST instruction) and read the
-   result; the map is loaded again after it.
-4. Write the electrode map over the downlink, one packet per channel (1,024
-   packets, about 330 us), then CODER.
-5. Write CONTROL.RUN = 1. Acquisition begins at the next frame, and the first
-   packets of block 0 arrive about one block period later.
-6. To stop, write CONTROL.RUN = 0 and wait for STATUS.STATE to return to IDLE
-   (about three block periods, 2.5 ms), which is when the last sample can be
-   decoded.
+These are estimates. They are taken at the typical corner, and the SRAMs'
+share rests on the power tables of the kit's macro Liberty. They come from the
+fourth run and are to be updated from the final run.
 
-The host decodes the uplink with the reference model's decoder, which takes
-the per-lane, per-block byte streams from the packets. STATUS should be read
-now and then: MAP_DROPPED, OVERRUN and BANK_CONFLICT mean lost data.
+=========================================  ===============  ============================
+figure                                     value            source
+=========================================  ===============  ============================
+core power, busiest phase (block coding)   74.1 mW          ``make power-phases``
+standard cells at full load                38.81 mW         ``make idle-check``
+standard cells with acquisition stopped    4.57 mW (11.8%)  ``make idle-check``
+static IR drop on the core grid            0.31% (3.75 mV)  sign-off ``ir`` at 74.3 mW
+=========================================  ===============  ============================
+
+74.1 mW at 1.2 V is about 62 mA from the core supply. No run covers the IO
+supply. The board loads alone set its scale: ``ul_clk_o`` into 5 pF at 3.3 V
+and 51.2 MHz takes C V\ :sup:`2` f = 2.8 mW, and the nine uplink data and
+valid pins at most half of that each, so the uplink costs up to about 15 mW
+and the four front-end clocks about 3 mW.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from ``$(FLOW_OUT)/final.odb`` and
+``final.gds`` (``FLOW_OUT`` is ``build/flow`` unless set) into
+``build/handoff/`` (``HANDOFF_OUT``), then checks the forwarded clocks and
+runs the two simulations. Each step runs again only when the content of its
+inputs changes, and ``make -k handoff`` goes on to the simulations when the
+clock check fails. ``make views`` copies the LEF and the Liberty models into
+``views/``, where they are committed, and the sign-off's ``rebuilt`` check
+holds the committed copies to the built ones.
+
+===========================  ==========================================================
+file                         content
+===========================  ==========================================================
+emgc_chip.gds                the final GDS with pads, bond pads, seal ring and fill
+emgc_chip.lef                abstract: outline, pad and supply pins, blockages
+emgc_chip_slow.lib           Liberty model, slow corner, func mode (also typ, fast)
+emgc_chip.v                  final netlist without supply pins
+emgc_chip_pg.v               final netlist with supply pins
+emgc_chip.spef               parasitics of the final layout
+emgc_chip_func.sdc           constraints of func mode, written out flat (also shift,
+                             mbist and capture)
+emgc_chip_slow_clocks.txt    forwarded clock delays at that corner (also typ, fast)
+scan_chains.txt              every chain's flops and lockups in shift order
+===========================  ==========================================================
+
+The platform's extraction rules hold a single model, so one SPEF serves all
+three corners, as in the flow's own timing. The SDC files are the
+constraints as the timer holds them after reading ``constraints/``, where
+the reasons for every exception are written.

@@ -4,9 +4,23 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# Folders of the flow and of make handoff, which -D flow=... and -D handoff=... can change
+[vars]
+flow = "build/flow"
+handoff = "build/handoff"
+
+# The committed LEF abstract and Liberty models equal those that make handoff builds
+[[rebuilt]]
+committed = "views/emgc_chip.lef"
+built = "$handoff/emgc_chip.lef"
+
+[[rebuilt]]
+committed = "views/emgc_chip_*.lib"
+built = "$handoff/emgc_chip_*.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
