@@ -363,31 +363,73 @@ Root clock gates sit next to the clock source, one per lane, one per spatial
 engine, one for the temporal levels and one for the crossbar with the banks.
 A gate is open while its unit has work, while it holds data that another
 unit has not taken (a lane's FIFO), and while BIST runs; test mode forces it
-open. The gates cost a stage, and the root's fanout is limited to 8, so the
-insertion delay has a budget per stage:
+open.
 
-=====================================  ==================
-stage                                  slow corner (ns)
-=====================================  ==================
-pad                                    0.15
-root buffers and test muxes            0.35
-root clock gate                        0.27
-trunk to the channels                  1.2
-leaf levels                            0.6
-total, against the 3.5 ns limit        2.6
-=====================================  ==================
+In the layout the root stands at the foot of the east gap, right above the
+``clk_i`` pad, at x = 2164.4 um and 2 um above the lower edge of row A. The
+eight gates, the divider flops and the front-end mux are placed there. The
+gates hang on one ``sg13g2_buf_16`` root buffer, and the dividers and the mux
+on another. The free-running core registers hang behind a ninth gate whose
+enable is tied high (``root_gate_free``), so that every core branch starts at
+a gate and the tree is never balanced between the gates and registers across
+the die.
 
-In the layout the gates, the divider flops and the front-end mux stand at the
-foot of the east gap, right above the ``clk_i`` pad, on two root buffers of
-their own. The free-running core registers hang behind a ninth gate whose
-enable is tied high (``root_gate_free``), so that the tree builder sees every
-core branch as a gated one and never balances the root gates against
-registers across the die. The uplink mux stays beside the uplink pads, where
-the forwarded ``ul_clk_o`` leaves ahead of the uplink data. The fourth full
-run measured the stages against this budget: the pad 0.17 ns and the root
-buffers 0.17 ns, but up to 0.9 ns in the gate cell, which drives the tree's
-first buffer over 200 fF, and up to 2.35 ns in the trunk, for 3.80 ns on the
-crossbar branch (``make insertion-check``).
+From the root into the channels the flow builds a spine of its own
+(``clock_spine.tcl``) before the tree builder runs. Each gate, the front-end
+clock mux and the divide-by-2 flop drives one ``buf_16`` placed right at its
+output. From there a riser of ``buf_16`` repeaters climbs the east gap to the
+height of each channel that the clock reaches, and a branch runs from the top
+of the riser to the centroid of the sinks in each of six regions (the two
+channels by the three macro columns). A path gets at least one repeater per
+800 um. A stage model, built from the kit's ``buf_16`` table and the flow's
+Metal5 RC, then gives each branch the repeater count that brings its delay
+nearest to that of the slowest branch, so every tap sees about the same delay
+from its gate. The last repeater of a branch is its tap. The builder grows
+only the local tree under each tap, with ``buf_4`` and ``buf_8``, sinks
+clustered by 8 and the clock slew held within 0.2 ns. Clock nets route on
+Metal4 and Metal5, and nets longer than 300 um take the trunk rule of double
+width and spacing.
+
+In the clock-spine run the spine has 11 drivers (the nine gates, the front-end
+mux and the divide-by-2 flop), 29 taps and 191 ``buf_16`` cells, and the stage
+model puts every tap 0.97 to 1.09 ns after its gate. We build the spine
+ourselves because the builder's own trunk, of ``buf_4`` and ``buf_8`` every
+100 um, took up to 2.35 ns from the root to the channels in the fourth full run.
+Each gate cell there also drove the first buffer of the tree over about 200 fF
+(0.9 ns), and the crossbar branch reached 3.80 ns. The buffer at each gate
+output takes that load off the gate.
+
+The uplink clock mux is not moved to the root. With the mux there, the
+builder padded the forwarded ``ul_clk_o`` with 23 delay buffers to match the
+uplink registers (third full run). The mux is left where the placer puts it,
+in the south channel in the clock-spine run, and the divide-by-2 flop reaches
+it over a spine branch of its own.
+
+The gates and the spine's drive buffers cost stages, and the root's fanout is
+limited to 8, so the insertion delay has a budget per stage. The estimate in
+the table is the clock path to ``u_temporal/u_level2/high_q[16]`` at the slow
+corner, from the tree stage of the clock-spine run with placement parasitics.
+Its spine has six ``buf_16`` over 3.3 mm and its local tree six ``buf_8``. The
+routed figures come from ``make insertion-check`` on the final database.
+
+===============================  ==================  ===================  ==================
+stage                            budget (ns)         tree stage (ns),     routed
+                                                     placement estimate
+===============================  ==================  ===================  ==================
+pad                              0.15                0.159                see the run table
+root buffer and test muxes       0.35                0.164                see the run table
+root clock gate                  0.27                0.224                see the run table
+gate drive buffer                in the spine's 1.2  0.168                see the run table
+spine, risers and branches       1.2 with the drive  0.749                see the run table
+                                 buffer
+local tree                       0.6                 0.736                see the run table
+total, against the 3.5 ns limit  2.6                 2.200                see the run table
+===============================  ==================  ===================  ==================
+
+On this path the local tree takes 0.14 ns more than its share, and the drive
+buffer and the spine together 0.28 ns less than theirs. The largest latencies
+at the same stage were 2.50 ns on ``clk_core``, 2.42 ns on ``clk_fe`` and
+2.76 ns on ``clk_ul``, all within the 3.5 ns limit.
 
 Resets
 ------
@@ -473,14 +515,52 @@ are 7, 7, 6, 6 and 6 rows and the chip has fourteen macros.
 Floorplan and pad ring
 ----------------------
 
-The core is a square of about 2.66 mm. Its twelve SRAMs stand in four rows of
+The core is a square of about 2.69 mm. Its twelve SRAMs stand in four rows of
 three, unrotated, with their pin edges facing two logic channels that run the
 full core width. Rows A and D sit on the south and north edges, and rows B and
-C stand back to back in the middle. Around the core lies a ring of 72 kit IO
-cells with front ends on the west, links on the east, JTAG and test on the
-north, and clock and reset on the south. The flow scripts in ``flow/`` build all
-of this by query from the netlist and the kit's LEF, so the sizes below follow
-from the few numbers that the scripts set.
+C stand back to back in the middle with a cell row between them. Around the
+core lies a ring of 72 kit IO cells with front ends on the west, links on the
+east, JTAG and test on the north, and clock and reset on the south. The flow
+scripts in ``flow/`` build all of this by query from the netlist and the kit's
+LEF, so the sizes below follow from the few numbers that the scripts set. Where
+a size depends on snapping, the value given was read from the placed database
+of the clock-spine run (run record *Clock spine from the root gates to the
+channels*).
+
+Outline
+~~~~~~~
+
+Core utilization is the standard-cell area (scan flops and spare cells
+included, fill and decap not) plus the macro area, over the core area. The
+outline was fixed at RTL freeze for 52% in the routed chip. At freeze the
+placement held 0.733 mm2 of cells with scan and spare cells, and the tree,
+hold and routing repairs of the first full run added 7.6% to that, so we size
+the core for 0.79 mm2 of cells next to 2.98 mm2 of macros. ``floorplan.tcl``
+asks for a 2694 um square and rounds each side to whole sites and rows. The
+die then takes the bond pads, the seal ring, the pads and a 40 um gap around
+the core, and is made square on the larger side.
+
+==================  ===================================================  ===================
+size                derivation                                           value
+==================  ===================================================  ===================
+cells, routed       0.733 mm2 x 1.076                                    0.789 mm2
+macros              11 x 0.2639 + 0.0797 mm2                             2.983 mm2
+core, requested     (2.983 + 0.789) / 0.52 = 7.253 mm2, whose square     2694 um
+                    root of 2693.2 um is rounded up
+core width          2694 / 0.48 = 5612.5, rounded to 5613 sites          2694.24 um
+core height         2694 / 3.78 = 712.7, rounded to 713 rows             2695.14 um
+core margin         70 seal ring + 70 bond pads + 180 pad + 40 gap       360 um
+core origin         margin rounded up to 750 sites and 96 rows           (360.00, 362.88) um
+die                 larger of 2694.24 + 2 x 360.00 and                   3420.9 um square
+                    2695.14 + 2 x 362.88
+die area, aspect    3420.9 x 3420.9 um                                   11.70 mm2, 1.00
+==================  ===================================================  ===================
+
+The height sets the die, so the spare 6.66 um of the width lies on the east
+side. Between the core and the pads there are 40.00 um on the west, 46.66 um
+on the east and 42.88 um on the south and north. ``make utilization-check``
+holds the routed chip within 0.5 points of 52% and the die aspect within 1.2.
+The fourth full run measured 52.01% and 1.00.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -498,75 +578,102 @@ B (R0)                 u_t1      u_bank0b      u_bank1b
 A (south edge, MX)     u_map     u_bank0a      u_bank1a
 =====================  ========  ============  ==========
 
-The core height is four macro rows, two channels and the routing ring at the
-top and bottom, and the core width is three macro columns, two column gaps and
-the ring at each side.
+The core height is four macro rows, two channels, the gap between rows B and
+C and the routing ring at the top and bottom. The core width is three macro
+columns, two column gaps and the ring at each side.
 
-===========================  ===========================================  =============
-size                         derivation                                   value
-===========================  ===========================================  =============
-1024x64 macro                kit LEF                                      784.48 x 336.46 um
-1024x16 macro                kit LEF                                      236.80 x 336.46 um
-macro area                   11 x 0.2639 + 0.0797 mm2                     2.98 mm2
-core                         5542 sites of 0.48 um, 704 rows of 3.78 um   2660.16 x 2661.12 um
-routing ring                 set in ``macros.tcl``                        40 um
-column gap                   (2660.16 - 2 x 40 - 3 x 784.48) / 2          113.4 um
-channel                      (2661.12 - 2 x 40 - 4 x 336.46) / 2          617.6 um
-macro halo                   rows cut around each macro                   10 um
-===========================  ===========================================  =============
+==================  =================================================  ==================
+size                derivation                                         value
+==================  =================================================  ==================
+1024x64 macro       kit LEF                                            784.48 x 336.46 um
+1024x16 macro       kit LEF                                            236.80 x 336.46 um
+routing ring        set in ``macros.tcl``                              40 um
+column gap          (2694.24 - 2 x 40 - 3 x 784.48) / 2                130.4 um
+rows B to C         one 3.78 um row, rounded up to whole rows:         7.52 um
+                    91 x 3.78 - 336.46
+channel             (2695.14 - 2 x 40 - 4 x 336.46 - 3.78) / 2         632.76 um
+macro halo          rows cut around each macro                         10 um
+==================  =================================================  ==================
 
-Macro origins are snapped to the site and row grid, and the west column and
-row A are snapped away from the core edge, so that the ring is never narrower
-than 40 um. Because of the snapping, the south channel comes out 1.4 um
-shorter than the north one.
+Rows B and C used to abut. Their edge shapes on Metal2 then stood 0.05 um
+apart along the whole shared edge, which gave 3,867 M2.b markers in the
+second full run. ``macros.tcl`` now asks for one cell row between them.
+Because row C's lower edge is snapped up to the next row boundary, the two
+rows end up 7.52 um apart.
+
+Macro columns are snapped to the site grid and the lower edges of rows A, B
+and C to the row grid. The west column and row A are rounded away from the
+core edge and the other two columns towards the west, so that the ring is
+never narrower than 40 um. Row B is rounded down and row C up, and row D
+stands one channel above row C. The placed lower-left corners and the sizes
+that follow from them are these:
+
+===============================  ====================================
+placed figure                    value (um)
+===============================  ====================================
+columns (west, middle, east)     x = 400.32, 1314.72, 2229.60
+rows (A, B, C, D)                y = 404.46, 1368.36, 1712.34, 2681.56
+ring (west, east, south, north)  40.32, 40.16, 41.58, 40.00
+column gaps (west, east)         129.92, 130.40
+channels (south, north)          627.44, 632.76
+rows B to C                      7.52 (1704.82 to 1712.34)
+===============================  ====================================
+
+The south channel comes out 5.32 um shorter than the north one, because row A
+moves up by 1.58 um and row B down by 3.74 um.
 
 The ring stays free of cells beside the macro rows, where hard placement
 blockages cover it, so that pad signals reach the channel mouths. Inside the
 channels, cells may come right up to the core edge, which keeps the front-end
 receiver next to its pads. The column gaps beside the macro rows carry soft
 blockages. The placer leaves them to the streams that pass between the
-channels and to the clock trunk, while repair buffers can still go there.
+channels and to the clock spine, while repair buffers can still go there.
 
 The west gap carries the low-pass samples between the temporal levels, the
 coefficient buses to the other channel's fill banks and the boundary rows
 between bands 1 and 2. After the layer adjustments of the global router, the
-gap offers 82 tracks on Metal2 and 199 on Metal4 where rows B and C meet. The
-placement stage counts the nets that cross there (``place_gaps.txt``) so that
-the margin is seen at every run.
+gap offers 94 tracks on Metal2 and 229 on Metal4 where rows B and C meet, and
+35 and 105 nets crossed there in the clock-spine run. The placement stage
+counts these nets at every run (``place_gaps.txt``) so that the margin is
+always seen.
 
 Pad ring
 ~~~~~~~~
 
 Each IO cell is 80 um wide and 180 um deep, and the corner cells are 180 um
 square. Outside the pads we leave 70 um for the bond pads and 70 um for the
-seal ring. Inside, 40 um separate the pads from the core, which hold the core
-ring and the straps from the supply pads. The die is therefore the core plus
-2 x (40 + 180 + 140) um on each axis. Both core edges are snapped to the cell
-grid, and the die is made square on the larger of the two, 3386.88 um.
+seal ring. Inside, the gap of at least 40 um between the pads and the core
+holds the core ring and the straps from the supply pads. A side's pads start
+after the seal ring, the bond pads and the corner cell, 320 um from the die
+corner, which leaves 3420.9 - 2 x 320 = 2780.9 um between the corners.
 
-============  =========================================================  =====  ==========
+============  =========================================================  =====  ======================
 side          pads                                                       count  pitch
-============  =========================================================  =====  ==========
-west          fe_data_i[15:0], fe_clk_o[3:0], fe_sync_o, 2 of each        29     94.7 um
+============  =========================================================  =====  ======================
+west          fe_data_i[15:0], fe_clk_o[3:0], fe_sync_o, 2 of each        29     2780.9 / 29 = 95.9 um
               supply
-east          ul_data_o[7:0], ul_valid_o, ul_clk_o, dl_data_i[3:0],       26     105.6 um
+east          ul_data_o[7:0], ul_valid_o, ul_clk_o, dl_data_i[3:0],       26     2780.9 / 26 = 107.0 um
               dl_valid_i, dl_clk_i, 2 VDD, 2 VSS, 3 IOVDD, 3 IOVSS
-north         tck_i, tms_i, tdi_i, tdo_o, trst_ni, test_mode_i,           11     249.7 um
+north         tck_i, tms_i, tdi_i, tdo_o, trst_ni, test_mode_i,           11     2780.9 / 11 = 252.8 um
               scan_en_i, 1 of each supply
-south         clk_i, rst_ni, 1 of each supply                             6      see below
-============  =========================================================  =====  ==========
+south         clk_i, rst_ni, 1 of each supply                             6      1764.56 / 5 = 352.9 um
+                                                                                 besides ``clk_i``
+============  =========================================================  =====  ======================
 
-Pads stand at equal pitch along the 2746.88 um between the corners, in the
-order of ``pad_order`` in ``floorplan.tcl``. Each front-end port keeps its four
-data pads next to its forwarded clock, and the uplink clock sits among the
-uplink data pads, so that the pads of one interface see the same board trace
-lengths. The I/O supply pairs are spread along the sides that switch the most,
-and the east side has the third pair for the uplink's ten outputs at
-51.2 MHz.
+Each pad is centred in its share of the side, in the order of ``pad_order``
+in ``floorplan.tcl``, and placed on a whole micron. Each front-end port keeps
+its four data pads next to its forwarded clock, and the uplink clock sits
+among the uplink data pads, so that the pads of one interface see the same
+board trace lengths. The I/O supply pairs are spread along the sides that
+switch the most, and the east side has the third pair for the uplink's ten
+outputs at 51.2 MHz.
 
-``clk_i`` is the exception. It is placed in line with the middle of the gap
-between the middle and east macro columns (x = 2138 um), where the clock trunk
-runs north, and the other five south pads share the length west of it.
+``clk_i`` is the exception. Its centre is put in line with the middle of the
+gap between the middle and east macro columns, where the clock spine runs
+north. From the unsnapped columns that is x = 360 + 40 + 2 x 784.48 + 1.5 x
+130.4 = 2164.56 um. The pad stands from 2125 to 2205 um, and the placed gap is
+centred at 2164.40 um. The other five south pads share the 1764.56 um from the
+south-west corner to one pad width short of the ``clk_i`` centre.
 
 Outputs use the 16 mA driver. At the slow corner and a 5 pF board load its
 edge takes 2.1 ns, inside the 2.5 ns transition limit of its Liberty, while the
@@ -603,6 +710,14 @@ rails open. A VSS strap crosses the outer VDD ring on the layer that the ring
 side does not use, and TopVia2 arrays join the layers where they meet. Each
 strap takes the widest slot that the other net's stripes leave within the pad.
 The supply ports of the chip lie where the straps meet the pads' rails.
+
+Static IR drop must stay within 2% of the supply on each rail at 1.25 times
+the peak power. Static drop scales with the current, so at the power of the
+workload's peak window the limit becomes 2% / 1.25 = 1.6%, and that is the
+figure that the sign-off holds. The window is the busiest phase of a
+steady-state block (the coding of block 1), which the workload run marks. An
+average over the whole block would understate the peak, because the lanes
+and spatial engines are gated for part of every block.
 
 Routing
 ~~~~~~~
