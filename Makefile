@@ -33,9 +33,11 @@ floorplan-check: place
 
 # Every stage to the GDS, then the whole sign-off and the project's own checks. Each runs even
 # after another has failed, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures
+SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/emgc_chip.toml --out build/signoff/emgc_chip || status=1; \
+	signoff run signoff/emgc_chip.toml $(SIGNOFF_ARGS) --out build/signoff/emgc_chip || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

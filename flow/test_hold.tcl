@@ -29,8 +29,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {$short eq {}} break
   foreach port $short {
-    set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
-    set input [get_pins [get_full_name $pad]/c2p]
+    set pad ""
+    foreach pin [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+      if {[string match PAD* [[[$pin getInst] getMaster] getType]]} { set pad [$pin getInst] }
+    }
+    if {$pad eq ""} { error "no pad drives [get_full_name $port]" }
+    set input [get_pins "[string map {\\/ /} [$pad getName]]/c2p"]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] -load_pins $input \
       -buffer_name port_hold_$delay_cells -net_name port_hold_net_$delay_cells
     incr delay_cells
