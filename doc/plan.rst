@@ -708,8 +708,10 @@ pads therefore gets a strap drawn by ``pdn.tcl``. VDD leaves its pad on
 TopMetal2 and VSS on TopMetal1, the only layers on which the pads leave those
 rails open. A VSS strap crosses the outer VDD ring on the layer that the ring
 side does not use, and TopVia2 arrays join the layers where they meet. Each
-strap takes the widest slot that the other net's stripes leave within the pad.
-The supply ports of the chip lie where the straps meet the pads' rails.
+strap takes the widest slot that the stripes of both nets leave within the
+pad, 5 um clear of each, and a slot wider than 25 um is split into straps 5 um
+apart, since TopMetal wider than 30 um needs slits. The supply ports of the
+chip lie where the straps meet the pads' rails.
 
 Static IR drop must stay within 2% of the supply on each rail at 1.25 times
 the peak power. Static drop scales with the current, so at the power of the
