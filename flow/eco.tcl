@@ -21,9 +21,14 @@ if {$step eq "all"} {
   set start [clock seconds]
   session extract slow constraints/func.sdc finish eco_input
   session repair slow constraints/func.sdc finish eco_setup
-  session repair fast constraints/func.sdc eco_setup eco_hold_func
-  session repair fast constraints/shift.sdc eco_hold_func eco_hold_shift
-  session repair fast constraints/capture.sdc eco_hold_shift eco_hold
+  set from eco_setup
+  foreach corner {slow fast} {
+    foreach mode {func shift capture} {
+      session hold $corner constraints/$mode.sdc $from eco_hold_${mode}_$corner
+      set from eco_hold_${mode}_$corner
+    }
+  }
+  file copy -force $out/$from.odb $out/eco_hold.odb
   session route slow constraints/func.sdc eco_hold final
   foreach mode $report_modes {
     foreach corner {slow fast} {
@@ -124,7 +129,7 @@ switch $step {
     write_corner_spefs $to
   }
 
-  repair {
+  repair - hold {
     read_corners $from $corner
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
     if {$from eq "finish"} {
@@ -154,7 +159,7 @@ switch $step {
     corner_slack "$mode $corner, before"
     global_route -start_incremental
 
-    if {$corner eq "slow"} {
+    if {$step eq "repair"} {
       # The test-mode and scan-enable nets are repaired with their case analysis lifted, as in
       # routing
       unset_case_analysis [get_ports {test_mode_i scan_en_i}]
@@ -166,7 +171,33 @@ switch $step {
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
       corner_slack "$mode $corner, setup repaired"
     } else {
+      # Hold at each corner in turn. The sixth run's input and output ports missed hold at the slow
+      # corner too (dl_data_i[1] in shift mode by -0.40 ns, ul_data_o[5] in func mode by -1.71 ns),
+      # where the clock tree's latency is longest. An output that the repair leaves short of its
+      # margin (RSZ-0064) gets a delay cell ahead of its pad, a round at a time.
       repair_timing -hold -hold_margin 0.05
+      set delay_cells 0
+      for {set round 0} {$round < 4} {incr round} {
+        set short {}
+        foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+          set endpoint [get_property $path endpoint]
+          if {[$endpoint is_top_level_port]} { lappend short $endpoint }
+        }
+        if {$short eq {}} break
+        foreach port $short {
+          set pad ""
+          foreach pin [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+            if {[string match PAD* [[[$pin getInst] getMaster] getType]]} { set pad [$pin getInst] }
+          }
+          if {$pad eq "" || [$pad findITerm c2p] eq "NULL"} continue
+          set input [get_pins "[string map {\\/ /} [$pad getName]]/c2p"]
+          insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] -load_pins $input \
+            -buffer_name eco_port_hold_${corner}_${mode}_$delay_cells -net_name eco_port_hold_net_${corner}_${mode}_$delay_cells
+          est::estimate_parasitic_net [get_nets -of_objects $input]
+          incr delay_cells
+        }
+      }
+      puts "$mode $corner: $delay_cells delay cells ahead of output pads"
       corner_slack "$mode $corner, hold repaired"
     }
 
