@@ -30,6 +30,7 @@ if {$step eq "all"} {
   }
   file copy -force $out/$from.odb $out/eco_hold.odb
   session route slow constraints/func.sdc eco_hold final
+  session supplies slow constraints/func.sdc final final
   foreach mode $report_modes {
     foreach corner {slow fast} {
       session report $corner constraints/$mode.sdc final $report
@@ -278,6 +279,33 @@ switch $step {
     puts $handle "router markers: [regexp -all {violation type} [read $markers]]"
     close $markers
     close $handle
+  }
+
+  supplies {
+    # The clock spine's buffers are dont_touch from the tree stage on, and global_connect skips such
+    # cells, so their supply pins were never tied (382 pins in the seventh run's grid check). They
+    # are tied here with dont_touch lifted for the call.
+    read_db $out/$from.odb
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    global_connect
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} { incr open }
+      }
+    }
+    if {$open > 0} { error "$open supply pins are still on no net" }
+    write_db $out/$to.odb
+    write_def $out/$to.def
   }
 
   report {
