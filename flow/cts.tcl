@@ -97,8 +97,10 @@ foreach bit {0 2} {
     -buffer_name divider_ticks_$bit -net_name divider_tick_net_$bit
 }
 
-# Spine from each root gate to taps in the channels
+# Spine from each root gate to taps in the channels. Its buffers get their supplies before they
+# become dont_touch, since global_connect skips such cells.
 source [file dirname [info script]]/clock_spine.tcl
+global_connect
 
 detailed_placement
 

@@ -164,7 +164,9 @@ switch $step {
       # The test-mode and scan-enable nets are repaired with their case analysis lifted, as in
       # routing
       unset_case_analysis [get_ports {test_mode_i scan_en_i}]
-      repair_design -slew_margin 20 -cap_margin 20
+      # The new route after the repair added up to 16% to a net's capacitance in the seventh run
+      # (347 fF on a 300 fF limit), so the repair leaves 30%
+      repair_design -slew_margin 20 -cap_margin 30
       set_case_analysis 0 [get_ports {test_mode_i scan_en_i}]
       corner_slack "$mode $corner, design repaired"
 
@@ -176,11 +178,13 @@ switch $step {
       # corner too (dl_data_i[1] in shift mode by -0.40 ns, ul_data_o[5] in func mode by -1.71 ns),
       # where the clock tree's latency is longest. An output that the repair leaves short of its
       # margin (RSZ-0064) gets a delay cell ahead of its pad, a round at a time.
-      repair_timing -hold -hold_margin 0.05
+      # The new route took up to 0.13 ns of hold from the uplink outputs in the seventh run, so the
+      # repair leaves 0.15 ns
+      repair_timing -hold -hold_margin 0.15
       set delay_cells 0
       for {set round 0} {$round < 4} {incr round} {
         set short {}
-        foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay min -slack_max 0.15 -group_path_count 200 -endpoint_path_count 1] {
           set endpoint [get_property $path endpoint]
           if {[$endpoint is_top_level_port]} { lappend short $endpoint }
         }
