@@ -63,7 +63,7 @@ check
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # Mapping at the slow corner. The pads must never stand in for buffers, the clock gates are kept for
 # the wrappers and the tree alone, and the bus keeper is no logic cell.
