@@ -16,6 +16,10 @@ finish, 1st    finish      -0.93      -1.24      -0.25      0         0      -- 
 full sign-off  all         -0.707     --         -0.014     --        --     --           ``signoff-first-full.rst``
 2nd full       all         +0.076     0          +0.073     0         --     0.793        ``signoff-second-full.rst``
 4th full       all         -0.028     -0.030     +0.099     0         --     0.794        ``signoff-fourth-full.rst``
+spine, tree    cts         -0.65      -23.8      -5.46      --        --     --           ``clock-spine.rst``
+5th            finish      -0.010     -0.010     +0.028     0         0      --           ``closure-trials.rst``
+6th            finish      +0.106     0          -1.707     0         0      --           ``closure-trials.rst``
+7th full       all         +0.350     0          -0.104     0         0 (*)  0.790        ``signoff-seventh-full.rst``
 =============  ==========  =========  =========  =========  ========  =====  ===========  =====================================
 
 Placement timing is with ideal clocks. The tree, route and finish rows are
@@ -23,3 +27,7 @@ the flow's own figures with two corners loaded in one session (global route
 before and after repair; finish on extracted parasitics). The full sign-off
 row is sign-off's func mode; ``tdo_o`` (-2.02 ns) is left out of its WNS and
 listed in the record. DRC in the route rows is the router's own marker count.
+The fifth and sixth rows are sign-off's timing on a copy of the finished
+database (``--only timing,antenna``); the seventh row is the whole sign-off on
+the database after the ECO stage. (*) No counted marker in the decks that
+finished; two extra decks had not finished when the session stopped.

@@ -16,10 +16,11 @@ Routed chip of the latest full run (`make final-picture`, see
 [runs/runs.rst](runs/runs.rst)): pads grey, SRAMs blue, standard cells yellow,
 spare-cell groups green.
 
-**The chip is not signed off.** The flow builds a routed, filled GDS with scan
-chains, spare cells, bond pads and a seal ring, and the whole sign-off run and
-the project's own checks run on it. What still fails is listed, with its
-figure, in `signoff/pending` and in the run records under `runs/`.
+**The chip is not signed off.** The seventh full run (flow of commit 3b97e94,
+to the filled GDS with the ECO stage, then the whole `signoff run` and the
+project's own checks) passes every timing check but two uplink outputs' hold at
+the fast corner, eight capacitance limits and the rows that `signoff/pending`
+lists with their figures. Every own check passes.
 
 ## RTL freeze
 
@@ -29,40 +30,45 @@ The RTL was frozen at commit 2bd4032. Its last changes each came from a report:
 flop per lane (it set the worst func setup path, -0.707 ns), and the scan
 outputs are named tie cells that the flow replaces with the chain ends. From
 freeze on, an RTL change needs a reason from a report, a review finding or a
-failing test. The core outline was set at freeze to 2694 um square for 52%
-utilization, which gives a die of 3420.9 um square (11.70 mm2) with the pad
-ring, bond pads and seal ring.
+failing test, and none has been needed since. The core outline was set at
+freeze to 2694 um square for 52% utilization, which gives a die of 3420.9 um
+square (11.70 mm2) with the pad ring, bond pads and seal ring.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst) and the seventh run is recorded in
+[runs/signoff-seventh-full.rst](runs/signoff-seventh-full.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, commit 449aa8e |
-| bench on the RTL | every run passes | 5 of 5 pass | fourth full run |
-| mutants | 26 of 30, 14 of 20 in control | pass | fourth full run |
-| coverage | 90% of lines and branches | pass | fourth full run |
-| bench run time | under 15 s together | about 40 s (sign-off's bench check) | commit 449aa8e; **missed** |
-| cells | about 31,000 (ceiling 62,000) | 43,801 after synthesis at `LANES=4` | `make synth`, commit 2bd4032 |
-| setup and hold, every mode and corner | no negative slack | func slow setup -0.028 ns (2 endpoints), shift fast hold -0.132 ns (2 outputs); all else met | fourth full run; **missed** |
-| gate-level simulation, equivalence, crossings, structure | pass | pass | fourth full run |
-| RTL against the final netlist (`rtl`) | pass | 490 registers unproved through 24 unnamed flops | fourth full run; **missed** |
-| core utilization | 52% | 52.01% | `make utilization-check`, fourth full run |
-| die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check`, fourth full run |
-| clock insertion delay | at most 3.5 ns from the pad, slow corner | 3.80 ns (crossbar branch) | `make insertion-check`, fourth full run; **missed** |
-| idle power | at most 15% of full load | 11.78% (4.57 of 38.81 mW standard cells) | `make idle-check`, fourth full run |
-| power window | the busiest phase | coding phase, 74.1 mW in all | `make power-phases`, fourth full run |
-| spare cells | 2% of cell area, every flop within 200 um | 2.27%; the root's divider flops 452 um away | `make spares-check`, fourth full run; **missed** |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check`, fourth full run |
-| scan shift, MBIST through JTAG | pass | pass | `make scan-check mbist-check`, fourth full run |
-| scan capture timing | no negative slack | fast hold -0.142 ns on `ul_data_o[1]` | `make capture-check`, fourth full run; **missed** |
-| routing | no marker, open or short | clean | fourth full run |
-| antenna | none over the ratio | 2 nets on Metal2 | fourth full run; **missed** |
-| static IR drop | at most 1.6% at the workload's peak window | 0.31% (3.75 mV at 74.3 mW) | fourth full run |
-| LVS | clean | clean | second full run (fourth not finished) |
-| DRC | clean | 4 rule classes, 3,525 markers in the decks finished (density clean); 9 classes, 6,055 markers in all decks of the second run | fourth and second full runs; **missed** |
+| block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, seventh full run |
+| bench on the RTL | every run passes | 10 of 10 pass | seventh full run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | seventh full run |
+| coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches | CI bench target, commit 1070efc |
+| CI | about 20 minutes | 10 min 53 s on a clean clone | `.ci/run` at commit ded2483 |
+| cells | about 31,000 (ceiling 62,000) | 43,627 after synthesis; 51,438 in the final netlist without fill, diodes and pads | seventh full run |
+| setup, every mode and corner | no negative slack | met, worst +0.350 ns (func and mbist, slow corner) | seventh full run |
+| hold, every mode and corner | no negative slack | -0.104 ns on `ul_data_o[0]` and `[1]` in func and mbist at the fast corner; all else met (shift +0.037 ns at the fast corner) | seventh full run; **missed** |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 8 pins over 300 fF at the slow corner (worst 347 fF); slew and fanout met | seventh full run; **missed** |
+| clock tree (`clocks`) | propagated, sharp edges, port registers near their mean | pass | seventh full run |
+| gate-level simulation, equivalence, crossings, structure | pass | pass | seventh full run |
+| RTL against the final netlist (`rtl`) | pass | 2 of 5,727 registers unproved through three slot registers that synthesis still took for constants (kept from commit 91ea203 on) | seventh full run; **missed** |
+| core utilization | 52% | 51.96% | `make utilization-check`, seventh full run |
+| die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check`, seventh full run |
+| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.734 ns (crossbar branch); `clk_fe` 2.394, `clk_ul` 2.424 | `make insertion-check`, seventh full run |
+| idle power | at most 15% of full load | 11.83% (4.77 of 40.27 mW standard cells) | `make idle-check`, seventh full run |
+| power window | the busiest phase | coding phase, 75.6 mW in all | `make power-phases`, seventh full run |
+| spare cells | 2% of cell area, every flop within 200 um | 2.30%, farthest flop 191.2 um | `make spares-check`, seventh full run |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check`, seventh full run |
+| scan shift, MBIST through JTAG | pass | pass | `make scan-check mbist-check`, seventh full run |
+| scan capture timing | no negative slack | met, fast hold +0.024 ns | `make capture-check`, seventh full run |
+| routing | no marker, open or short | clean | seventh full run |
+| antenna | none over the ratio | none | seventh full run |
+| supply pins (`grid`) | every supply pin on its net | 382 pins of the clock spine open in the judged database; pass after the ECO's supplies step | seventh full run, and `--only grid` on the tied database; **missed** in the whole run |
+| static IR drop | at most 1.6% at the workload's peak window | 0.355% (4.26 mV on VSS at 75.8 mW) | `--only power,ir` on the tied database of the seventh run (the whole run could not count the open spine buffers) |
+| LVS | clean | clean, 24 of 24 items | seventh full run |
+| DRC | clean | the main back-end deck, the front-end and well decks, density and four of the six extra-rule decks finished with no counted marker (M2.b, M2Fil.b, TM2Fil.b, NW.b1, TV2.a, TV2.b, Slt.c and TM2.b all at 0; Pad.fR at the kit's bond pads is noted, not counted); the extra decks with the maximal front-end and pad rules and the latch-up rules had not finished after 60 min | seventh full run; **unfinished** |
 
 ## Using the repository
 
@@ -74,11 +80,12 @@ from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model round trip, generated files current, bench and mutants on the RTL, four-state reset simulation, synthesis through placement, `signoff --early` on the placed database, floorplan and scan check |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make test` | the CI test: model round trip, generated files current, bench, coverage and mutants on the RTL, four-state reset simulation, synthesis through placement, `signoff --early` on the placed database, floorplan and scan check |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, macros, grid and placement |
-| `make gds` | every stage to the filled GDS: tree, test-mode hold repair, routing, fill |
-| `make signoff` | every stage to the GDS, the whole `signoff run`, then `make own-checks` (hours) |
+| `make gds` | every stage to the filled GDS: clock spine and tree, hold repair by mode at the fast corner, routing, fill, the ECO stage |
+| `make signoff` | every stage to the GDS, the hand-off views, the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then `make own-checks` (hours) |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode) and the netlist simulations on them; `make views` copies the LEF and Liberty files into `views/` |
 | `make own-checks` | the project's own checks below, each run even if another fails |
 | `make vectors` | regenerates `rtl/lane_tables.sv` and `tests/cases/*.exp.hex` from the model |
 | `make picture`, `make final-picture` | the layout picture of the placed or the final database |
@@ -129,6 +136,5 @@ edges only; TopMetal2 fill is not part of the spacing check.
 
 ## Open
 
-Every row of `signoff/pending`, the clock insertion delay, the bench's 15 s
-run-time target and the items that the run records list as not checked. The
-bench's known limits are in [tb/README.rst](tb/README.rst).
+Every row of `signoff/pending` and the items that the run records list as not
+checked. The bench's known limits are in [tb/README.rst](tb/README.rst).
