@@ -46,7 +46,7 @@ Figures name the run that made them; the runs are listed in
 | bench on the RTL | every run passes | 10 of 10 pass | seventh full run |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | seventh full run |
 | coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches | CI bench target, commit 1070efc |
-| CI | about 20 minutes | 10 min 53 s on a clean clone | `.ci/run` at commit ded2483 |
+| CI | about 20 minutes | 11 min 26 s on a clean clone, beside a running sign-off | `.ci/run` at commit d5273e4 |
 | cells | about 31,000 (ceiling 62,000) | 43,627 after synthesis; 51,438 in the final netlist without fill, diodes and pads | seventh full run |
 | setup, every mode and corner | no negative slack | met, worst +0.350 ns (func and mbist, slow corner) | seventh full run |
 | hold, every mode and corner | no negative slack | -0.104 ns on `ul_data_o[0]` and `[1]` in func and mbist at the fast corner; all else met (shift +0.037 ns at the fast corner) | seventh full run; **missed** |
