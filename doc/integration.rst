@@ -22,9 +22,12 @@ The core runs at 1.2 V (``VDD``, ``VSS``) and the IO cells at 3.3 V
 (``IOVDD``, ``IOVSS``). There are six core pad pairs, at least one on every
 side, and seven IO pad pairs. The core ring is fed only through the core
 pads, and the static drop figure below assumes all twelve, so every core
-supply pad must be bonded. Each pad has a 70 um square bond pad directly
-outside it. The bond pads are in the GDS, and the LEF abstract gives the pad
-pins at the inner edge of the bond pads.
+supply pad must be bonded. Each pad has a bond pad of 70 by 70 um directly
+outside it. Its passivation opening is 65.8 by 57.8 um and ends 10.1 um from
+the pad cell, because the metal plate runs on for 8 um beyond the pad window
+before it meets the cell's pin (the kit's recommended exit length is 7 um).
+There is no TopVia2 under the opening. The bond pads are in the GDS, and the
+LEF abstract gives the pad pins at the inner edge of the bond pads.
 
 Pads stand at equal pitch between the corner cells, in this order (west and
 east from south to north, north and south from west to east):

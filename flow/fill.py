@@ -29,7 +29,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_") or name == "sealring":
         continue
-    if re.match(r"sg13g2_(IOPad|Filler\d|Corner)|bondpad", name):
+    if re.match(r"sg13g2_(IOPad|Filler\d|Corner)|emgc_bondpad", name):
         pads.insert(instance.bbox())
     elif name.startswith("RM_IHPSG13_"):
         memories.insert(instance.bbox())
@@ -40,7 +40,7 @@ for instance in top.each_inst():
 if skipped:
     print(f"fill: no rule for cells {sorted(set(skipped))[:5]}")
     sys.exit(1)
-pad_cells = [cell.cell_index() for cell in layout.each_cell() if re.match(r"sg13g2_(IOPad|Filler\d|Corner)|bondpad", cell.name)]
+pad_cells = [cell.cell_index() for cell in layout.each_cell() if re.match(r"sg13g2_(IOPad|Filler\d|Corner)|emgc_bondpad", cell.name)]
 memory_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("RM_IHPSG13_")]
 standard_cells = [cell.cell_index() for cell in layout.each_cell()
                   if cell.name.startswith("sg13g2_") and cell.cell_index() not in pad_cells]

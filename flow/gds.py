@@ -47,11 +47,39 @@ gds_files += [os.path.join(kit, "libs.ref", "sg13g2_sram", "gds", f"{macro}.gds"
 for path in gds_files:
     layout.read(path)
 
-# Bond pads, 70 um square, in the band outside every pad cell and joined to its pad pin by abutment.
-# The layout is the flow platform's, placed 5 um in from the pad's left edge as its pad script does.
-layout.read(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "gds", "bondpad_70x70.gds"))
-bondpad = layout.cell("bondpad_70x70").cell_index()
-offset = pya.Trans(pya.Vector(round(5.0 / layout.dbu), round(-70.0 / layout.dbu)))
+# Bond pads of our own, 70 um wide in the band outside every pad cell, with a plate on Metal2 to
+# TopMetal2 that abuts the pad cell's pin strip. The platform's bond pad puts TopVia2 under its
+# opening (Pad.kR) and ends its opening at the pad cell's edge, where the cell's pin strip is only
+# 3 um long (Pad.fR). Ours has no TopVia2, and its dfpad and opening stop 8 um short of the pad cell,
+# so that every metal leaves the pad through 8 um of its own plate.
+pad_width, pad_depth, exit_length, opening_inset = 70.0, 70.0, 8.0, 2.1
+bondpad_cell = layout.create_cell("emgc_bondpad")
+bondpad = bondpad_cell.cell_index()
+
+
+def box(left, bottom, right, top):
+    return pya.Box(round(left / layout.dbu), round(bottom / layout.dbu), round(right / layout.dbu), round(top / layout.dbu))
+
+
+pad_top = pad_depth - exit_length
+for number in (10, 30, 50, 67, 126, 134):
+    bondpad_cell.shapes(layout.layer(number, 0)).insert(box(0, 0, pad_width, pad_depth))
+bondpad_cell.shapes(layout.layer(41, 0)).insert(box(0, 0, pad_width, pad_top))
+bondpad_cell.shapes(layout.layer(9, 0)).insert(box(opening_inset, opening_inset, pad_width - opening_inset, pad_top - opening_inset))
+
+# Via2 to Via4 on a 1 um grid and TopVia1 on a 2 um grid, 3.5 um inside the dfpad
+for number, side, pitch in ((29, 0.19, 1.0), (49, 0.19, 1.0), (66, 0.19, 1.0), (125, 0.42, 2.0)):
+    shapes = bondpad_cell.shapes(layout.layer(number, 0))
+    columns = int((pad_width - 7.0 - side) / pitch) + 1
+    rows = int((pad_top - 7.0 - side) / pitch) + 1
+    left = (pad_width - (columns - 1) * pitch - side) / 2
+    bottom = (pad_top - (rows - 1) * pitch - side) / 2
+    for column in range(columns):
+        for row in range(rows):
+            x, y = left + column * pitch, bottom + row * pitch
+            shapes.insert(box(x, y, x + side, y + side))
+
+offset = pya.Trans(pya.Vector(round(5.0 / layout.dbu), round(-pad_depth / layout.dbu)))
 pads = [instance for instance in layout.cell(top).each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
 for instance in pads:
     layout.cell(top).insert(pya.CellInstArray(bondpad, instance.trans * offset))

@@ -75,8 +75,8 @@ Figures name the run that made them; the runs are listed in
 The tools come with the machine image: the `signoff` command (the project's
 sign-off, configured in `signoff/emgc_chip.toml`), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.11. The IHP SG13G2
-kit is read from `$PDK_ROOT` and the flow platform's RC tables and bond pad
-from `$FLOW_HOME`.
+kit is read from `$PDK_ROOT` and the flow platform's RC tables from
+`$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
