@@ -28,7 +28,7 @@ if {$step eq "all"} {
       set from eco_hold_${mode}_$corner
     }
   }
-  file copy -force $out/$from.odb $out/eco_hold.odb
+  session design slow constraints/func.sdc $from eco_hold
   session route slow constraints/func.sdc eco_hold final
   session supplies slow constraints/func.sdc final final
   foreach mode $report_modes {
@@ -130,7 +130,7 @@ switch $step {
     write_corner_spefs $to
   }
 
-  repair - hold {
+  repair - hold - design {
     read_corners $from $corner
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
     if {$from eq "finish"} {
@@ -164,15 +164,24 @@ switch $step {
       # The test-mode and scan-enable nets are repaired with their case analysis lifted, as in
       # routing
       unset_case_analysis [get_ports {test_mode_i scan_en_i}]
-      # The new route after the repair added up to 16% to a net's capacitance in the seventh run
-      # (347 fF on a 300 fF limit), so the repair leaves 30%
-      repair_design -slew_margin 20 -cap_margin 30
+      # The new route changes every net's wiring. In the eighth run it added up to 59% to a net's
+      # capacitance (1% of nets over 20 fF gained more than 37%), and 8 pins ended over their limit
+      # with 30% left, so the repair leaves 50% of capacitance and 40% of slew.
+      repair_design -slew_margin 40 -cap_margin 50
       set_case_analysis 0 [get_ports {test_mode_i scan_en_i}]
       corner_slack "$mode $corner, design repaired"
 
       # Buffer removal would merge extracted nets, so it is left out
       repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
       corner_slack "$mode $corner, setup repaired"
+    } elseif {$step eq "design"} {
+      # Loads of the hold buffers
+      # Hold repair places its delay cells beside their drivers, and in the eighth run one of them
+      # drove 353 fF of new route. Capacitance and slew are repaired again once hold is done.
+      unset_case_analysis [get_ports {test_mode_i scan_en_i}]
+      repair_design -slew_margin 40 -cap_margin 50
+      set_case_analysis 0 [get_ports {test_mode_i scan_en_i}]
+      corner_slack "$mode $corner, design repaired after hold"
     } else {
       # Hold at each corner in turn. The sixth run's input and output ports missed hold at the slow
       # corner too (dl_data_i[1] in shift mode by -0.40 ns, ul_data_o[5] in func mode by -1.71 ns),
