@@ -177,9 +177,12 @@ switch $step {
     } elseif {$step eq "design"} {
       # Loads of the hold buffers
       # Hold repair places its delay cells beside their drivers, and in the eighth run one of them
-      # drove 353 fF of new route. Capacitance and slew are repaired again once hold is done.
+      # drove 353 fF of new route. Capacitance and slew are repaired again once hold is done. The
+      # nets that the ECO made are judged on placement estimates, which read 140 fF for a delay
+      # cell's net that routed at 330 fF around the macro rows in the ninth run, so this repair
+      # leaves 60% of the capacitance limit.
       unset_case_analysis [get_ports {test_mode_i scan_en_i}]
-      repair_design -slew_margin 40 -cap_margin 50
+      repair_design -slew_margin 40 -cap_margin 60
       set_case_analysis 0 [get_ports {test_mode_i scan_en_i}]
       corner_slack "$mode $corner, design repaired after hold"
     } else {
@@ -244,8 +247,9 @@ switch $step {
 
     detailed_route -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1
 
-    # Antennas on the new routes, up to two rounds as in routing
-    foreach margin {20 20} {
+    # Antennas on the new routes. Each round's route makes a few new ones (38, 10 and then 1
+    # net in the ninth run, where two rounds left _35827_ at a ratio of 233), so up to four rounds.
+    foreach margin {20 20 20 20} {
       if {[check_antennas] == 0} break
       repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $margin
       global_connect
