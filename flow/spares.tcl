@@ -131,6 +131,25 @@ set root_point [list \
   [expr {([[dict get $column_boxes u_bank0a] xMax] + [[dict get $column_boxes u_bank1a] xMin]) / 2.0 / $::units}] \
   [expr {[[dict get $column_boxes u_bank0a] yMin] / double($::units) + 20.0}]]
 lappend points [list {*}$root_point root]
+
+# Column gaps: the soft blockages between the macro columns keep the placer out, but the tree and
+# the repairs still put cells there. In the ninth run a lane flop in the middle of the west gap
+# stood 390 um from the nearest channel group, so each gap gets its own column of groups, spaced
+# as in the channels.
+foreach blockage [$::block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+  set y0 [expr {[$box yMin] / double($::units)}]
+  set y1 [expr {[$box yMax] / double($::units)}]
+  set rows [expr {max(1, int(ceil(($y1 - $y0 - 2 * $edge_room) / $spare_pitch)) + 1)}]
+  set start_y [expr {($y0 + $y1 - ($rows - 1) * $spare_pitch) / 2}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$start_y + $row * $spare_pitch}]
+    if {abs($x - [lindex $root_point 0]) + abs($y - [lindex $root_point 1]) < $spare_pitch / 2} continue
+    lappend points [list $x $y gap]
+  }
+}
 puts "spares: pocket beside u_map ([format %.1f $map_x0] [format %.1f $map_y0] [format %.1f $map_x1] [format %.1f $map_y1]), [llength $sums] flops in it"
 
 # Group footprint: two rows of cells, ties included
@@ -158,8 +177,8 @@ set moved 0
 set dropped 0
 foreach point $points {
   lassign $point x y kind
-  # The root group stands in the column gap, whose soft blockage keeps only the placer out
-  if {$kind ne "root" && [footprint_blocked $x $y]} {
+  # The root and gap groups stand in the column gaps, whose soft blockages keep only the placer out
+  if {$kind ni {root gap} && [footprint_blocked $x $y]} {
     set best {}
     foreach channel $channels {
       lassign $channel x0 y0 x1 y1
