@@ -333,18 +333,19 @@ Power and IR drop
 
 These are estimates. They are taken at the typical corner, and the SRAMs'
 share rests on the power tables of the kit's macro Liberty. They come from the
-fourth run and are to be updated from the final run.
+ninth full run (run record *Ninth full run*), unlike the rest of this page,
+and are to be updated from the release run.
 
 =========================================  ===============  ============================
 figure                                     value            source
 =========================================  ===============  ============================
-core power, busiest phase (block coding)   74.1 mW          ``make power-phases``
-standard cells at full load                38.81 mW         ``make idle-check``
-standard cells with acquisition stopped    4.57 mW (11.8%)  ``make idle-check``
-static IR drop on the core grid            0.31% (3.75 mV)  sign-off ``ir`` at 74.3 mW
+core power, busiest phase (block coding)   76.4 mW          ``make power-phases``
+standard cells at full load                41.05 mW         ``make idle-check``
+standard cells with acquisition stopped    5.09 mW (12.4%)  ``make idle-check``
+static IR drop on the core grid            0.40% (4.81 mV)  sign-off ``ir``, on VSS
 =========================================  ===============  ============================
 
-74.1 mW at 1.2 V is about 62 mA from the core supply. No run covers the IO
+76.4 mW at 1.2 V is about 64 mA from the core supply. No run covers the IO
 supply. The board loads alone set its scale: ``ul_clk_o`` into 5 pF at 3.3 V
 and 51.2 MHz takes C V\ :sup:`2` f = 2.8 mW, and the nine uplink data and
 valid pins at most half of that each, so the uplink costs up to about 15 mW

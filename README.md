@@ -16,11 +16,15 @@ Routed chip of the latest full run (`make final-picture`, see
 [runs/runs.rst](runs/runs.rst)): pads grey, SRAMs blue, standard cells yellow,
 spare-cell groups green.
 
-**The chip is not signed off.** The seventh full run (flow of commit 3b97e94,
-to the filled GDS with the ECO stage, then the whole `signoff run` and the
-project's own checks) passes every timing check but two uplink outputs' hold at
-the fast corner, eight capacitance limits and the rows that `signoff/pending`
-lists with their figures. Every own check passes.
+**The chip is not signed off.** The ninth full run (flow of commit 2d16bad,
+to the filled GDS with the ECO stage, then `signoff run --record` and the
+project's own checks) meets every setup and hold check in every mode and
+corner. It misses one capacitance limit and one antenna ratio, and the spares
+check failed for the first time. Its DRC and LVS had not finished when the
+session stopped, so it gave no verdict. The fixes for all three misses are
+in the flow from commit c0a1fbd on, and `signoff/pending` lists what the
+flow at the head of the repository is expected to miss. No release run has
+been made (see "Release 1.0" below).
 
 ## RTL freeze
 
@@ -37,38 +41,35 @@ square (11.70 mm2) with the pad ring, bond pads and seal ring.
 ## Targets and results
 
 Figures name the run that made them; the runs are listed in
-[runs/runs.rst](runs/runs.rst) and the seventh run is recorded in
-[runs/signoff-seventh-full.rst](runs/signoff-seventh-full.rst).
+[runs/runs.rst](runs/runs.rst), and the ninth run is recorded in
+[runs/signoff-ninth-full.rst](runs/signoff-ninth-full.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, seventh full run |
-| bench on the RTL | every run passes | 10 of 10 pass | seventh full run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | seventh full run |
-| coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches | CI bench target, commit 1070efc |
-| CI | about 20 minutes | 11 min 26 s on a clean clone, beside a running sign-off | `.ci/run` at commit d5273e4 |
-| cells | about 31,000 (ceiling 62,000) | 43,627 after synthesis; 51,438 in the final netlist without fill, diodes and pads | seventh full run |
-| setup, every mode and corner | no negative slack | met, worst +0.350 ns (func and mbist, slow corner) | seventh full run |
-| hold, every mode and corner | no negative slack | -0.104 ns on `ul_data_o[0]` and `[1]` in func and mbist at the fast corner; all else met (shift +0.037 ns at the fast corner) | seventh full run; **missed** |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 8 pins over 300 fF at the slow corner (worst 347 fF); slew and fanout met | seventh full run; **missed** |
-| clock tree (`clocks`) | propagated, sharp edges, port registers near their mean | pass | seventh full run |
-| gate-level simulation, equivalence, crossings, structure | pass | pass | seventh full run |
-| RTL against the final netlist (`rtl`) | pass | 2 of 5,727 registers unproved through three slot registers that synthesis still took for constants (kept from commit 91ea203 on) | seventh full run; **missed** |
-| core utilization | 52% | 51.96% | `make utilization-check`, seventh full run |
-| die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check`, seventh full run |
-| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.734 ns (crossbar branch); `clk_fe` 2.394, `clk_ul` 2.424 | `make insertion-check`, seventh full run |
-| idle power | at most 15% of full load | 11.83% (4.77 of 40.27 mW standard cells) | `make idle-check`, seventh full run |
-| power window | the busiest phase | coding phase, 75.6 mW in all | `make power-phases`, seventh full run |
-| spare cells | 2% of cell area, every flop within 200 um | 2.30%, farthest flop 191.2 um | `make spares-check`, seventh full run |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check`, seventh full run |
-| scan shift, MBIST through JTAG | pass | pass | `make scan-check mbist-check`, seventh full run |
-| scan capture timing | no negative slack | met, fast hold +0.024 ns | `make capture-check`, seventh full run |
-| routing | no marker, open or short | clean | seventh full run |
-| antenna | none over the ratio | none | seventh full run |
-| supply pins (`grid`) | every supply pin on its net | 382 pins of the clock spine open in the judged database; pass after the ECO's supplies step | seventh full run, and `--only grid` on the tied database; **missed** in the whole run |
-| static IR drop | at most 1.6% at the workload's peak window | 0.355% (4.26 mV on VSS at 75.8 mW) | `--only power,ir` on the tied database of the seventh run (the whole run could not count the open spine buffers) |
-| LVS | clean | clean, 24 of 24 items | seventh full run |
-| DRC | clean | the main back-end deck, the front-end and well decks, density and four of the six extra-rule decks finished with no counted marker (M2.b, M2Fil.b, TM2Fil.b, NW.b1, TV2.a, TV2.b, Slt.c and TM2.b all at 0; Pad.fR at the kit's bond pads is noted, not counted); the extra decks with the maximal front-end and pad rules and the latch-up rules had not finished after 60 min | seventh full run; **unfinished** |
+| block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, ninth full run |
+| bench on the RTL | every run passes | 15 of 15 items pass | ninth full run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two survivors in each draw) | ninth full run |
+| coverage | 90% of lines and branches | pass; 98.2% of lines, 97.4% of branches at commit 1070efc | ninth full run |
+| CI | about 20 minutes | 12 min 32 s on a clean clone (CI=true, empty HOME), beside a flow run and two DRC runs | `.ci/run` at commit 2d16bad |
+| setup, every mode and corner | no negative slack | met, worst +0.393 ns (func and mbist, slow corner) | ninth full run |
+| hold, every mode and corner | no negative slack | met, worst +0.064 ns (func and mbist, fast corner); shift +0.122 ns | ninth full run |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over 300 fF at the slow corner (`hold6685/X`, 325.6 fF); slew and fanout met | ninth full run; **missed** |
+| antenna | none over the ratio | 1 net (`_35827_` on Metal2, ratio 232.9 against 200) | ninth full run; **missed** |
+| clock tree, gate-level simulation, equivalence, crossings, structure, placement, routing, macros | pass | pass | ninth full run |
+| supply pins (`grid`) | every supply pin on its net | pass | ninth full run |
+| static IR drop | at most 1.6% at the workload's peak window | 0.40% on VSS (4.81 mV), 0.32% on VDD | ninth full run |
+| power | the busiest phase | coding phase, 76.4 mW in all (standard cells and SRAMs) | `make power-phases`, ninth full run |
+| core utilization | 52% | 52.20% | `make utilization-check`, ninth full run |
+| die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check`, ninth full run |
+| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.753 ns (lane 2 branch) | `make insertion-check`, ninth full run |
+| idle power | at most 15% of full load | 12.40% | `make idle-check`, ninth full run |
+| spare cells | 2% of cell area, every flop within 200 um | 2.25%, farthest flop 390.1 um (in the west column gap) | `make spares-check`, ninth full run; **missed** |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check`, ninth full run |
+| scan shift, MBIST through JTAG, four-state reset | pass | pass | `make scan-check mbist-check reset-x-check`, ninth full run |
+| scan capture timing | no negative slack | met, fast hold +0.125 ns | `make capture-check`, ninth full run |
+| RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,485 compare points rest on 20,000 random cycles, not a proof) | ninth full run |
+| LVS | clean | clean, 24 of 24 items, in the seventh run (platform bond pads); not finished in the ninth | seventh full run; **open** |
+| DRC | clean | seventh run: no counted marker in the decks that finished; the maximal deck found Pad.kR at the platform's bond pads. Our own bond pads: no Pad.kR or Pad.fR on a south-band crop of the layout. Not finished in the ninth run | seventh full run, and the crop at commit 4db47a4; **open** |
 
 ## Using the repository
 
@@ -133,6 +134,24 @@ edges only; TopMetal2 fill is not part of the spacing check.
 | `checks/` | the project's own checks and their make fragments |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | run table, run records and pictures |
+
+## Release 1.0
+
+Release 1.0 is not made yet, and nothing is signed off. A release is one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of the release
+commit, whose figures then replace those above. The committed views in
+`views/` must come from the same flow, or `rebuilt` fails, so the release
+commit is the one whose flow built them.
+
+The head of the repository is the release candidate. Its flow adds three
+fixes to the ninth run's (four antenna rounds and 60% of the capacitance limit
+after hold in the ECO, and spare groups in the column gaps), and its views
+were built from that flow. What it is expected to miss is in
+`signoff/pending`.
+
+A whole run takes about 1.5 h of flow and over 3 h of sign-off on this
+machine, most of it in the maximal front-end and pad deck, which runs in one
+thread (see [runs/signoff-ninth-full.rst](runs/signoff-ninth-full.rst)).
 
 ## Open
 
