@@ -21,7 +21,8 @@ spine, tree    cts         -0.65      -23.8      -5.46      --        --     -- 
 6th            finish      +0.106     0          -1.707     0         0      --           ``closure-trials.rst``
 7th full       all         +0.350     0          -0.104     0         0 (*)  0.790        ``signoff-seventh-full.rst``
 8th            eco         +0.142     0          +0.072     0         --     --           ``eco-margins.rst``
-9th full       all         +0.393     0          +0.064     0         --     0.808        ``signoff-ninth-full.rst``
+9th full       all         +0.393     0          +0.064     0         0 (*)  0.808        ``signoff-ninth-full.rst``
+10th           eco         +0.154     0          +0.081     0         --     0.812        ``signoff-ninth-full.rst``
 =============  ==========  =========  =========  =========  ========  =====  ===========  =====================================
 
 Placement timing is with ideal clocks. The tree, route and finish rows are
@@ -34,5 +35,6 @@ database (``--only timing,antenna``); the seventh row is the whole sign-off on
 the database after the ECO stage. (*) No counted marker in the decks that
 finished; two extra decks had not finished when the session stopped. The
 eighth row is sign-off's timing on the database after the ECO stage
-(``--only slack,electrical``). The ninth run's DRC and LVS had not finished
-when the session stopped.
+(``--only slack,electrical``). In the ninth run, too, two extra decks and LVS
+had not finished when the session stopped. The tenth row is the flow at the
+head of the repository, judged by ``--only rebuilt,antenna,slack,electrical``.

@@ -76,10 +76,50 @@ What failed
 Not finished
 ------------
 
-The run was still going when the session had to stop. DRC and LVS had not
-finished, so the GDS with our own bond pads is judged only by the south-band
-trial in ``eco-margins.rst``'s companion commit (4db47a4), and ``record`` was
-not written. The maximal front-end and pad deck and the latch-up deck run in
-one thread each: on the seventh run's GDS, run alone, the latch-up deck took
-2 h 5 min and found nothing, and the maximal deck had not finished after
-3 h 20 min.
+The run was still going when the session had to stop, so ``record`` was not
+written. Every DRC deck that finished found no marker at all: the main
+back-end deck (no Pad.fR either, which the platform's bond pads broke 949
+times on a trial layout of the grid stage), the front-end, well and density
+decks, and extra decks 1, 2, 3 and 5. LVS was still extracting. The two extra decks that run in one thread each (the maximal
+front-end and pad rules, and the latch-up rules) started 38 minutes into the
+run. Beside it, we ran both decks on the seventh run's GDS by the same command
+line that sign-off uses::
+
+    extra4 (latch-up)          2 h 05 min   no marker
+    extra0 (maximal)           4 h 04 min   Pad.kR 10,368, nothing else
+
+Every Pad.kR marker lies under the platform's bond pads, 144 for each of the
+72 pads, which our own bond pads replace (commit 4db47a4). On a crop of the
+south band of the layout with our pads (0 to 330 um in y, the whole width) the
+maximal deck and the main back-end deck found neither Pad.kR nor Pad.fR, only
+markers on the crop's cut line. A whole sign-off run thus takes about 4.7 h on
+this machine, to the end of the maximal deck, and ``make signoff`` from a clean
+checkout about 6.5 h with the flow.
+
+The flow after the run
+----------------------
+
+The three fixes went into the flow at once (commits 96cfe5c and c0a1fbd), and
+the whole flow ran again at eight threads into a folder of its own. The
+hand-off views of the head of the repository come from that flow. Its ECO
+report and the checks that we ran on it::
+
+    eco: antenna nets 0, router markers 0; capacitance and slew over their
+      limits only at the 16 pad pins that face the board
+    signoff --only rebuilt,antenna,slack,electrical: rebuilt, antenna, slack
+      (setup +0.154 ns, hold +0.081 ns) and electrical pass; the run failed only
+      on the pending row for electrical, which the flow no longer needs
+    PASS spares-check: spare cells 2.51% of cell area, farthest flop
+      g_lane[0].u_lane/u_coder/current_row[3][5] at 188.1 um from a group centre
+    PASS insertion-check: 2.745 ns, slow corner
+    PASS utilization-check: utilization 52.26%, die aspect 1.000
+    PASS capture-check fast: setup 8.726 ns, hold 0.096 ns
+    PASS power window total 76.387 mW, peak phase phase_coding
+    PASS idle ratio 12.41% within 15%
+    own checks passed: scan-check mbist-check reset-x-check capture-check
+      physical-check power-phases idle-check
+
+Its ECO's antenna rounds went from 53 nets to 6 and then to none.
+Its own setup figure after the ECO is -0.143 ns at the slow corner, which is
+the same as the eighth run's (-0.140 ns), where sign-off read +0.142 ns.
+DRC, LVS and the rest of sign-off have not run on it.

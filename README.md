@@ -22,9 +22,11 @@ project's own checks) meets every setup and hold check in every mode and
 corner. It misses one capacitance limit and one antenna ratio, and the spares
 check failed for the first time. Its DRC and LVS had not finished when the
 session stopped, so it gave no verdict. The fixes for all three misses are
-in the flow from commit c0a1fbd on, and `signoff/pending` lists what the
-flow at the head of the repository is expected to miss. No release run has
-been made (see "Release 1.0" below).
+in the flow from commit c0a1fbd on. On that flow, run again to the GDS,
+`signoff --only rebuilt,antenna,slack,electrical` passes (setup +0.154 ns,
+hold +0.081 ns) and so do the spares check (188.1 um) and the other own
+checks, so `signoff/pending` is empty. DRC, LVS and the rest of sign-off have
+not run on it, and no release run has been made (see "Release 1.0" below).
 
 ## RTL freeze
 
@@ -69,7 +71,7 @@ Figures name the run that made them; the runs are listed in
 | scan capture timing | no negative slack | met, fast hold +0.125 ns | `make capture-check`, ninth full run |
 | RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,485 compare points rest on 20,000 random cycles, not a proof) | ninth full run |
 | LVS | clean | clean, 24 of 24 items, in the seventh run (platform bond pads); not finished in the ninth | seventh full run; **open** |
-| DRC | clean | seventh run: no counted marker in the decks that finished; the maximal deck found Pad.kR at the platform's bond pads. Our own bond pads: no Pad.kR or Pad.fR on a south-band crop of the layout. Not finished in the ninth run | seventh full run, and the crop at commit 4db47a4; **open** |
+| DRC | clean | the main back-end deck (no Pad.fR at our own bond pads), the front-end, well and density decks and extra decks 1, 2, 3 and 5 have no marker; the maximal and latch-up decks had not finished. On the seventh run's GDS those two found only Pad.kR under the platform's bond pads, which ours replace | ninth full run; **unfinished** |
 
 ## Using the repository
 
@@ -146,12 +148,14 @@ commit is the one whose flow built them.
 The head of the repository is the release candidate. Its flow adds three
 fixes to the ninth run's (four antenna rounds and 60% of the capacitance limit
 after hold in the ECO, and spare groups in the column gaps), and its views
-were built from that flow. What it is expected to miss is in
-`signoff/pending`.
+were built from that flow. We expect it to pass, so `signoff/pending` is
+empty, but only the checks named above have run on it.
 
-A whole run takes about 1.5 h of flow and over 3 h of sign-off on this
-machine, most of it in the maximal front-end and pad deck, which runs in one
-thread (see [runs/signoff-ninth-full.rst](runs/signoff-ninth-full.rst)).
+A whole run takes about 1.5 h of flow and 4.7 h of sign-off on this machine,
+most of it in the maximal front-end and pad deck, which runs in one thread.
+On the seventh run's GDS that deck took 4 h 4 min and found only Pad.kR under
+the platform's bond pads, which our own bond pads replace (see
+[runs/signoff-ninth-full.rst](runs/signoff-ninth-full.rst)).
 
 ## Open
 
