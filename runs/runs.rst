@@ -35,6 +35,6 @@ database (``--only timing,antenna``); the seventh row is the whole sign-off on
 the database after the ECO stage. (*) No counted marker in the decks that
 finished; two extra decks had not finished when the session stopped. The
 eighth row is sign-off's timing on the database after the ECO stage
-(``--only slack,electrical``). In the ninth run, too, two extra decks and LVS
-had not finished when the session stopped. The tenth row is the flow at the
+(``--only slack,electrical``). In the ninth run, too, two extra decks had not
+finished when the session stopped. The tenth row is the flow at the
 head of the repository, judged by ``--only rebuilt,antenna,slack,electrical``.

@@ -16,8 +16,8 @@ place 212 s, cts 178 s, test_hold 88 s, route 2,070 s, finish 68 s, eco
 What passed
 -----------
 
-Every setup and hold check in every mode and corner, with the worst paths in
-the timing reports::
+LVS (24 of 24 items) and every setup and hold check in every mode and corner,
+with the worst paths in the timing reports::
 
     setup  func and mbist, slow   +0.393 ns
     hold   func and mbist, fast   +0.064 ns
@@ -80,7 +80,8 @@ The run was still going when the session had to stop, so ``record`` was not
 written. Every DRC deck that finished found no marker at all: the main
 back-end deck (no Pad.fR either, which the platform's bond pads broke 949
 times on a trial layout of the grid stage), the front-end, well and density
-decks, and extra decks 1, 2, 3 and 5. LVS was still extracting. The two extra decks that run in one thread each (the maximal
+decks, and extra decks 1, 2, 3 and 5. LVS passed (24 of 24 items, 5,795 s),
+with our own bond pads. The two extra decks that run in one thread each (the maximal
 front-end and pad rules, and the latch-up rules) started 38 minutes into the
 run. Beside it, we ran both decks on the seventh run's GDS by the same command
 line that sign-off uses::

@@ -20,8 +20,8 @@ spare-cell groups green.
 to the filled GDS with the ECO stage, then `signoff run --record` and the
 project's own checks) meets every setup and hold check in every mode and
 corner. It misses one capacitance limit and one antenna ratio, and the spares
-check failed for the first time. Its DRC and LVS had not finished when the
-session stopped, so it gave no verdict. The fixes for all three misses are
+check failed for the first time. LVS passed, but two of its DRC decks had
+not finished when the session stopped, so it gave no verdict. The fixes for all three misses are
 in the flow from commit c0a1fbd on. On that flow, run again to the GDS,
 `signoff --only rebuilt,antenna,slack,electrical` passes (setup +0.154 ns,
 hold +0.081 ns) and so do the spares check (188.1 um) and the other own
@@ -70,7 +70,7 @@ Figures name the run that made them; the runs are listed in
 | scan shift, MBIST through JTAG, four-state reset | pass | pass | `make scan-check mbist-check reset-x-check`, ninth full run |
 | scan capture timing | no negative slack | met, fast hold +0.125 ns | `make capture-check`, ninth full run |
 | RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,485 compare points rest on 20,000 random cycles, not a proof) | ninth full run |
-| LVS | clean | clean, 24 of 24 items, in the seventh run (platform bond pads); not finished in the ninth | seventh full run; **open** |
+| LVS | clean | clean, 24 of 24 items, with our own bond pads | ninth full run |
 | DRC | clean | the main back-end deck (no Pad.fR at our own bond pads), the front-end, well and density decks and extra decks 1, 2, 3 and 5 have no marker; the maximal and latch-up decks had not finished. On the seventh run's GDS those two found only Pad.kR under the platform's bond pads, which ours replace | ninth full run; **unfinished** |
 
 ## Using the repository
