@@ -52,7 +52,7 @@ Figures name the run that made them; the runs are listed in
 | bench on the RTL | every run passes | 15 of 15 items pass | ninth full run |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two survivors in each draw) | ninth full run |
 | coverage | 90% of lines and branches | pass; 98.2% of lines, 97.4% of branches at commit 1070efc | ninth full run |
-| CI | about 20 minutes | 12 min 32 s on a clean clone (CI=true, empty HOME), beside a flow run and two DRC runs | `.ci/run` at commit 2d16bad |
+| CI | about 20 minutes | 9 min 31 s on a clean clone (CI=true, empty HOME), beside a running sign-off | `.ci/run` at commit be932cb |
 | setup, every mode and corner | no negative slack | met, worst +0.393 ns (func and mbist, slow corner) | ninth full run |
 | hold, every mode and corner | no negative slack | met, worst +0.064 ns (func and mbist, fast corner); shift +0.122 ns | ninth full run |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over 300 fF at the slow corner (`hold6685/X`, 325.6 fF); slew and fanout met | ninth full run; **missed** |
