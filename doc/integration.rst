@@ -10,10 +10,9 @@ formats and registers are specified in *lanciano-emgc interface*. This page
 collects what a board designer, a test engineer and a host programmer need
 beyond that, and what the hand-off files are.
 
-Figures below come from the fourth full run (run record *Fourth full run: root
-buffers under the clock root*) unless they say otherwise. That run is not the
-final one, and every such figure is to be updated from the final run before
-release.
+Figures below come from the release run (run record *Release 1.0 sign-off
+run*), a ``make signoff`` from a clean checkout of the release commit, unless
+they say otherwise.
 
 Pads and supplies
 -----------------
@@ -119,31 +118,26 @@ The forwarded clocks leave the chip some nanoseconds after the ``clk_i`` edge
 that makes them. Only their relation to their own data matters to the board,
 but the delay shows how far apart the chip's and the board's view of an edge
 are. From the ``clk_i`` pin to the pad pin, with a 5 pF load and the 5%
-derate (``make handoff``, ``emgc_chip_CORNER_clocks.txt``, fourth run):
+derate (``make handoff``, ``emgc_chip_CORNER_clocks.txt``, release run), as
+the earliest and latest figures over the four front-end pads and the two
+reports of each pad:
 
 =============  ============  ============  ============
 pin            slow (ns)     typical (ns)  fast (ns)
 =============  ============  ============  ============
-fe_clk_o[3:0]  5.35 to 6.01  3.32 to 3.74  2.32 to 2.63
-ul_clk_o       see below     see below     see below
+fe_clk_o[3:0]  5.28 to 5.94  3.26 to 3.68  2.28 to 2.59
+ul_clk_o       8.14 to 9.10  5.07 to 5.68  3.54 to 3.97
 =============  ============  ============  ============
 
-Inside the chip, the insertion delay from the ``clk_i`` pin to the registers
-was 3.80 ns at the slow corner on the crossbar branch (``make
-insertion-check``), against the specification's 3.5 ns.
+``ul_clk_o`` leaves later than the front-end clocks because its divide-by-2
+flop and clock mux sit on a spine branch of their own (see the specification,
+*Clocks*). ``make handoff-clocks`` fails wherever a forwarded clock is not
+reached from its master clock; in the release run every pad was reached at
+all three corners.
 
-In the fourth run ``ul_clk_o`` was driven by a second uplink clock mux beside
-the pad, while the SDC defines ``clk_ul``, the source of ``clk_ul_o``, on the
-first one. The timer therefore found no path from ``clk_ul`` to the pad and
-put an ideal edge there, so that run's func-mode uplink budgets were not
-really measured. We timed the same layout by hand with the second mux as the
-clock's source. The pad is then reached 2.29 ns after ``clk_i`` at the fast
-corner and 5.36 ns at the slow one, and the uplink misses its 1 ns hold budget
-by 0.48 ns at the fast corner (``ul_data_o[1]``) while meeting it by 0.73 ns at
-the slow corner. ``make handoff-clocks`` fails wherever a forwarded clock is
-not reached from its master, as on this layout, so the final run shows whether
-the constraints name the mux that drives the pad. The ``ul_clk_o`` row of the
-table and the uplink margins are to be taken from the final run.
+Inside the chip, the insertion delay from the ``clk_i`` pin to the registers
+is at most 2.745 ns at the slow corner, on the branch of lane 2
+(``make insertion-check``), against the specification's 3.5 ns.
 
 Port budgets
 ------------
@@ -176,10 +170,12 @@ shift budgets.
 ``scan_en_i`` are static in every mode, so their own switching is not timed
 (see *Scan test*). Mode ``mbist`` has the same port budgets as func.
 
-The fourth run met every port budget of func and mbist that it measured
-(see the uplink above). In shift mode ``ul_data_o[1]`` and ``[2]`` miss their
-0 ns hold by up to 0.132 ns at the fast corner, and in the capture mode by
-0.142 ns.
+In the release run every port budget of every mode was met at all three
+corners. The least margins were the uplink's output hold in func and mbist
+mode, +0.081 ns at the fast corner (``ul_data_o[3]``), its output setup,
++4.17 ns at the slow corner (``ul_data_o[6]``), and in shift mode an output
+hold of +0.935 ns at the fast corner (``ul_data_o[2]``). In the capture mode
+of the own check the least hold margin was +0.096 ns at the fast corner.
 
 Timing models
 -------------
@@ -201,8 +197,6 @@ Their timing is given by the budgets above, the SDC and the clock delays
 that ``make handoff`` reports. The forwarded clocks are defined on output
 ports in the SDC, and a model written with them relates those pins to
 themselves, so they are removed from the session before the model is written.
-In the fourth run's models ``ul_clk_o`` has an arc from ``clk_i`` only
-because the second uplink mux (see *Clocks*) is not on a defined clock.
 
 Scan test
 ---------
@@ -214,39 +208,40 @@ chains enter on ``fe_data_i[7:0]`` and leave on ``ul_data_o[7:0]``, chain
 ``k`` on bit ``k``. The TAP stays on ``tck_i`` and is not on a chain. The
 forwarded clock pads carry ``clk_i`` in this mode.
 
-The chains hold 5,621 flops and 11 lockup latches. A lockup latch passes its
-bit in the same cycle, so a chain's length in shift cycles is its flop count.
-The order of every chain is in ``scan_chains.txt`` of the hand-off.
+The chains hold 5,658 flops and 11 lockup latches (release run). A lockup
+latch passes its bit in the same cycle, so a chain's length in shift cycles is
+its flop count. The order of every chain is in ``scan_chains.txt`` of the
+hand-off.
 
 =====  ============  ============  =====  =======
 chain  scan in       scan out      flops  lockups
 =====  ============  ============  =====  =======
-0      fe_data_i[0]  ul_data_o[0]  703    1
-1      fe_data_i[1]  ul_data_o[1]  703    1
-2      fe_data_i[2]  ul_data_o[2]  703    1
-3      fe_data_i[3]  ul_data_o[3]  703    2
-4      fe_data_i[4]  ul_data_o[4]  703    1
-5      fe_data_i[5]  ul_data_o[5]  702    1
-6      fe_data_i[6]  ul_data_o[6]  702    3
-7      fe_data_i[7]  ul_data_o[7]  702    1
+0      fe_data_i[0]  ul_data_o[0]  708    3
+1      fe_data_i[1]  ul_data_o[1]  708    1
+2      fe_data_i[2]  ul_data_o[2]  707    1
+3      fe_data_i[3]  ul_data_o[3]  707    1
+4      fe_data_i[4]  ul_data_o[4]  707    1
+5      fe_data_i[5]  ul_data_o[5]  707    1
+6      fe_data_i[6]  ul_data_o[6]  707    1
+7      fe_data_i[7]  ul_data_o[7]  707    2
 =====  ============  ============  =====  =======
 
 Shift and capture run at 25 MHz at most (40 ns). A pattern goes as follows:
 
 1. Hold ``test_mode_i`` high and ``rst_ni`` high. Leave ``dl_clk_i`` and
    ``tck_i`` still or running, since neither reaches a chain.
-2. With ``scan_en_i`` high, apply 703 ``clk_i`` cycles. In each, drive the
+2. With ``scan_en_i`` high, apply 708 ``clk_i`` cycles. In each, drive the
    next bit of every chain on ``fe_data_i[7:0]`` ahead of the rising edge and
    strobe ``ul_data_o[7:0]`` ahead of the next one, within the shift budgets
    above. A bit driven in cycle ``t`` appears on ``ul_data_o[k]`` after the
-   rising edge of cycle ``t + L - 1`` for a chain of ``L`` flops. The five
-   703-flop chains set the length, and the 702-flop chains take one filler bit
+   rising edge of cycle ``t + L - 1`` for a chain of ``L`` flops. The two
+   708-flop chains set the length, and the 707-flop chains take one filler bit
    first.
 3. Take ``scan_en_i`` low and apply one ``clk_i`` cycle to capture.
-4. Take ``scan_en_i`` high again. The next pattern's 703 shift cycles unload
+4. Take ``scan_en_i`` high again. The next pattern's 708 shift cycles unload
    this one's response.
 
-A pattern therefore takes 704 cycles, 28.16 us at 25 MHz. The switching of
+A pattern therefore takes 709 cycles, 28.36 us at 25 MHz. The switching of
 ``scan_en_i`` is not timed, so a full ``clk_i`` period should separate each
 change from the next rising edge. Patterns must come from an ATPG tool run on
 the hand-off netlist, and the project delivers none.
@@ -296,7 +291,7 @@ Netlist simulations
 netlist, through the same targets as the project's own checks.
 
 ``handoff-scan`` (``scan-check``) shifts a random section and a ``0011``
-pattern, four chain lengths in all (2,812 cycles after the reset), through all
+pattern, four chain lengths in all (2,832 cycles after the reset), through all
 eight chains in Verilator with the kit's cell models and compares every bit
 that comes out. It proves that every chain is connected in its listed order
 from its input pad to its output pad with the lengths above, and that every
@@ -312,14 +307,14 @@ and that a stuck bit is flagged in its memory alone. Verilator is two-state
 and has no delays, so the run sees no unknown value and no timing. The
 at-speed timing of BIST is covered by the sign-off's mbist mode instead.
 
-Results on the hand-off netlist of the fourth run (``make handoff`` with
-``FLOW_OUT`` set to that run's folder):
+Results on the hand-off netlist of the release run (``make own-checks`` at
+the end of ``make signoff``, on the same final netlist):
 
 =============  ===============================================================
 simulation     result
 =============  ===============================================================
-handoff-scan   pass: every chain 0 of 2,110 or 2,111 bits wrong, 1,037 to
-               1,072 toggles at its output
+handoff-scan   pass: every chain 0 of 2,125 or 2,126 bits wrong, 1,045 to
+               1,076 toggles at its output
 handoff-mbist  pass: ``0x0001`` with both backgrounds, DONE seen 10,475 and
                10,690 core cycles after the request; with the stuck bit
                ``0x0023`` in both runs
@@ -332,22 +327,25 @@ Power and IR drop
 -----------------
 
 These are estimates. They are taken at the typical corner, and the SRAMs'
-share rests on the power tables of the kit's macro Liberty. They come from the
-ninth full run (run record *Ninth full run*), unlike the rest of this page,
-and are to be updated from the release run.
+share rests on the power tables of the kit's macro Liberty.
 
 =========================================  ===============  ============================
 figure                                     value            source
 =========================================  ===============  ============================
-core power, busiest phase (block coding)   76.4 mW          ``make power-phases``
-standard cells at full load                41.05 mW         ``make idle-check``
-standard cells with acquisition stopped    5.09 mW (12.4%)  ``make idle-check``
-static IR drop on the core grid            0.40% (4.81 mV)  sign-off ``ir``, on VSS
+power, busiest phase (block coding)        76.4 mW          ``make power-phases``
+of which standard cells, SRAMs, pads       41.1, 21.0,      ``make power-phases``
+                                           14.3 mW
+same window, sign-off's figure             76.6 mW          sign-off ``power``
+standard cells with acquisition stopped    5.10 mW (12.4%)  ``make idle-check``
+static IR drop on the core grid            0.37% (4.49 mV)  sign-off ``ir``, on VSS
+                                           0.32% (3.84 mV)  on VDD
 =========================================  ===============  ============================
 
-76.4 mW at 1.2 V is about 64 mA from the core supply. No run covers the IO
-supply. The board loads alone set its scale: ``ul_clk_o`` into 5 pF at 3.3 V
-and 51.2 MHz takes C V\ :sup:`2` f = 2.8 mW, and the nine uplink data and
+76.4 mW at 1.2 V would be about 64 mA if it all came from the core supply;
+14.3 mW of it is the pad cells' figure from the kit's IO Liberty, which these
+runs do not split between the core and IO supplies, so the core current is
+between 52 and 64 mA. No run covers the IO supply as such. The board loads
+alone set its scale: ``ul_clk_o`` into 5 pF at 3.3 V and 51.2 MHz takes C V\ :sup:`2` f = 2.8 mW, and the nine uplink data and
 valid pins at most half of that each, so the uplink costs up to about 15 mW
 and the four front-end clocks about 3 mW.
 

@@ -409,27 +409,36 @@ The gates and the spine's drive buffers cost stages, and the root's fanout is
 limited to 8, so the insertion delay has a budget per stage. The estimate in
 the table is the clock path to ``u_temporal/u_level2/high_q[16]`` at the slow
 corner, from the tree stage of the clock-spine run with placement parasitics.
-Its spine has six ``buf_16`` over 3.3 mm and its local tree six ``buf_8``. The
-routed figures come from ``make insertion-check`` on the final database.
+Its spine has six ``buf_16`` over 3.3 mm and its local tree six ``buf_8``.
 
-===============================  ==================  ===================  ==================
-stage                            budget (ns)         tree stage (ns),     routed
+The routed column is the tree as built, from ``make insertion-check`` on the
+final database of the release run, on the latest path of the same gate's
+branch (to ``u_t2/rdata_q[43]``). That check splits a path at the root buffer,
+at the cells of the clock and reset unit (test muxes and root gate) and at the
+last buffer, so its figures span several rows of the table.
+
+===============================  ==================  ===================  ==========================
+stage                            budget (ns)         tree stage (ns),     routed, release run (ns)
                                                      placement estimate
-===============================  ==================  ===================  ==================
-pad                              0.15                0.159                see the run table
-root buffer and test muxes       0.35                0.164                see the run table
-root clock gate                  0.27                0.224                see the run table
-gate drive buffer                in the spine's 1.2  0.168                see the run table
-spine, risers and branches       1.2 with the drive  0.749                see the run table
-                                 buffer
-local tree                       0.6                 0.736                see the run table
-total, against the 3.5 ns limit  2.6                 2.200                see the run table
-===============================  ==================  ===================  ==================
+===============================  ==================  ===================  ==========================
+pad                              0.15                0.159                0.179
+root buffer and test muxes       0.35                0.164                0.427 for these two rows:
+root clock gate                  0.27                0.224                root buffer 0.178, muxes
+                                                                          and gate 0.249
+gate drive buffer                in the spine's 1.2  0.168                2.125 for these three
+spine, risers and branches       1.2 with the drive  0.749                rows: 1.955 to the last
+                                 buffer                                   buffer, 0.170 from it
+local tree                       0.6                 0.736                
+total, against the 3.5 ns limit  2.6                 2.200                2.731
+===============================  ==================  ===================  ==========================
 
-On this path the local tree takes 0.14 ns more than its share, and the drive
-buffer and the spine together 0.28 ns less than theirs. The largest latencies
-at the same stage were 2.50 ns on ``clk_core``, 2.42 ns on ``clk_fe`` and
-2.76 ns on ``clk_ul``, all within the 3.5 ns limit.
+At the tree stage the local tree took 0.14 ns more than its share on this
+path, and the drive buffer and the spine together 0.28 ns less than theirs.
+The largest latencies at the same stage were 2.50 ns on ``clk_core``, 2.42 ns
+on ``clk_fe`` and 2.76 ns on ``clk_ul``. Routed, the path exceeds the stages'
+2.6 ns in all by 0.13 ns, through the spine and local tree, and the latest
+register of the chip is reached at 2.745 ns (lane 2), both within the 3.5 ns
+limit.
 
 Resets
 ------
@@ -560,7 +569,7 @@ The height sets the die, so the spare 6.66 um of the width lies on the east
 side. Between the core and the pads there are 40.00 um on the west, 46.66 um
 on the east and 42.88 um on the south and north. ``make utilization-check``
 holds the routed chip within 0.5 points of 52% and the die aspect within 1.2.
-The fourth full run measured 52.01% and 1.00.
+The release run measured 52.26% and 1.00.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~

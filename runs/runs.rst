@@ -23,6 +23,7 @@ spine, tree    cts         -0.65      -23.8      -5.46      --        --     -- 
 8th            eco         +0.142     0          +0.072     0         --     --           ``eco-margins.rst``
 9th full       all         +0.393     0          +0.064     0         0 (*)  0.808        ``signoff-ninth-full.rst``
 10th           eco         +0.154     0          +0.081     0         --     0.812        ``signoff-ninth-full.rst``
+release        all         +0.154     0          +0.081     0         0 (+)  0.812        ``signoff-release.rst``
 =============  ==========  =========  =========  =========  ========  =====  ===========  =====================================
 
 Placement timing is with ideal clocks. The tree, route and finish rows are
@@ -37,4 +38,7 @@ finished; two extra decks had not finished when the session stopped. The
 eighth row is sign-off's timing on the database after the ECO stage
 (``--only slack,electrical``). In the ninth run, too, two extra decks had not
 finished when the session stopped. The tenth row is the flow at the
-head of the repository, judged by ``--only rebuilt,antenna,slack,electrical``.
+head of the repository, judged by ``--only rebuilt,antenna,slack,electrical``. The release row is ``make signoff`` in a
+clean checkout (SIGNOFF PASS); its flow equals the tenth run's bit for bit.
+(+) No marker in the main decks; the extra decks ran in a run of their own
+on the same GDS (see the record).

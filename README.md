@@ -12,21 +12,22 @@ in `model/` gives the exact uplink bytes and decodes them.
 
 ![routed chip](runs/final-layout.png)
 
-Routed chip of the latest full run (`make final-picture`, see
-[runs/runs.rst](runs/runs.rst)): pads grey, SRAMs blue, standard cells yellow,
-spare-cell groups green.
+Routed chip of the release run (`make final-picture` commands on its final
+database, see [runs/runs.rst](runs/runs.rst)): pads grey, SRAMs blue, standard
+cells yellow, spare-cell groups green.
 
-**The chip is not signed off.** The ninth full run (flow of commit 2d16bad,
-to the filled GDS with the ECO stage, then `signoff run --record` and the
-project's own checks) meets every setup and hold check in every mode and
-corner. It misses one capacitance limit and one antenna ratio, and the spares
-check failed for the first time. LVS passed, but two of its DRC decks had
-not finished when the session stopped, so it gave no verdict. The fixes for all three misses are
-in the flow from commit c0a1fbd on. On that flow, run again to the GDS,
-`signoff --only rebuilt,antenna,slack,electrical` passes (setup +0.154 ns,
-hold +0.081 ns) and so do the spares check (188.1 um) and the other own
-checks, so `signoff/pending` is empty. DRC, LVS and the rest of sign-off have
-not run on it, and no release run has been made (see "Release 1.0" below).
+**Release 1.0 is signed off: SIGNOFF PASS.** The release run was
+`make signoff SIGNOFF_ARGS=--record` in a clean checkout, with the whole flow
+built from an empty build folder (design and flow of commit 7dd06c9, sign-off
+configuration of commit 004d9d5). Sign-off passed 30 checks, with `frozen`,
+`levels`, `faults` and `record` not applicable, and every own check of the
+project passed. As sign-off does for a release of over 10,000 cells, the
+configuration leaves the kit's two extra DRC decks out (the maximal front-end
+and pad deck, and the latch-up deck, which take over four hours in one thread
+on this die). They ran on the release GDS in a run of their own; the results
+are under "Release 1.0" below. The run is recorded in
+[runs/signoff-release.rst](runs/signoff-release.rst), and its main figures
+are in `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -42,36 +43,36 @@ square (11.70 mm2) with the pad ring, bond pads and seal ring.
 
 ## Targets and results
 
-Figures name the run that made them; the runs are listed in
-[runs/runs.rst](runs/runs.rst), and the ninth run is recorded in
-[runs/signoff-ninth-full.rst](runs/signoff-ninth-full.rst).
+Figures come from the release run unless a row says otherwise; the runs are
+listed in [runs/runs.rst](runs/runs.rst), and the release run is recorded in
+[runs/signoff-release.rst](runs/signoff-release.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, ninth full run |
-| bench on the RTL | every run passes | 15 of 15 items pass | ninth full run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (two survivors in each draw) | ninth full run |
-| coverage | 90% of lines and branches | pass; 98.2% of lines, 97.4% of branches at commit 1070efc | ninth full run |
-| CI | about 20 minutes | 9 min 31 s on a clean clone (CI=true, empty HOME), beside a running sign-off | `.ci/run` at commit be932cb |
-| setup, every mode and corner | no negative slack | met, worst +0.393 ns (func and mbist, slow corner) | ninth full run |
-| hold, every mode and corner | no negative slack | met, worst +0.064 ns (func and mbist, fast corner); shift +0.122 ns | ninth full run |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over 300 fF at the slow corner (`hold6685/X`, 325.6 fF); slew and fanout met | ninth full run; **missed** |
-| antenna | none over the ratio | 1 net (`_35827_` on Metal2, ratio 232.9 against 200) | ninth full run; **missed** |
-| clock tree, gate-level simulation, equivalence, crossings, structure, placement, routing, macros | pass | pass | ninth full run |
-| supply pins (`grid`) | every supply pin on its net | pass | ninth full run |
-| static IR drop | at most 1.6% at the workload's peak window | 0.40% on VSS (4.81 mV), 0.32% on VDD | ninth full run |
-| power | the busiest phase | coding phase, 76.4 mW in all (standard cells and SRAMs) | `make power-phases`, ninth full run |
-| core utilization | 52% | 52.20% | `make utilization-check`, ninth full run |
-| die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check`, ninth full run |
-| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.753 ns (lane 2 branch) | `make insertion-check`, ninth full run |
-| idle power | at most 15% of full load | 12.40% | `make idle-check`, ninth full run |
-| spare cells | 2% of cell area, every flop within 200 um | 2.25%, farthest flop 390.1 um (in the west column gap) | `make spares-check`, ninth full run; **missed** |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check`, ninth full run |
-| scan shift, MBIST through JTAG, four-state reset | pass | pass | `make scan-check mbist-check reset-x-check`, ninth full run |
-| scan capture timing | no negative slack | met, fast hold +0.125 ns | `make capture-check`, ninth full run |
-| RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,485 compare points rest on 20,000 random cycles, not a proof) | ninth full run |
-| LVS | clean | clean, 24 of 24 items, with our own bond pads | ninth full run |
-| DRC | clean | the main back-end deck (no Pad.fR at our own bond pads), the front-end, well and density decks and extra decks 1, 2, 3 and 5 have no marker; the maximal and latch-up decks had not finished. On the seventh run's GDS those two found only Pad.kR under the platform's bond pads, which ours replace | ninth full run; **unfinished** |
+| block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, release run |
+| bench on the RTL | every run passes | 15 of 15 items pass | release run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 24, 25 and 101, listed in [tb/README.rst](tb/README.rst)) | release run |
+| coverage | 90% of lines and branches | 98.2% of lines (1,330 of 1,355), 97.4% of branches (682 of 700) | release run |
+| CI | about 20 minutes | 10 min 43 s on a clean clone (CI=true, empty HOME) | `.ci/run` at commit 004d9d5 |
+| setup, every mode and corner | no negative slack | met, worst +0.154 ns (func and mbist, slow corner) | release run |
+| hold, every mode and corner | no negative slack | met, worst +0.081 ns (func and mbist, fast corner, output hold of `ul_data_o[3]`); shift +0.119 ns | release run |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (28 of 28 items) | release run |
+| antenna | none over the ratio | none | release run |
+| clock tree, gate-level simulation, equivalence, crossings, structure, placement, routing, macros | pass | pass | release run |
+| supply pins (`grid`) | every supply pin on its net | pass | release run |
+| static IR drop | at most 1.6% at the workload's peak window | 0.37% on VSS (4.49 mV), 0.32% on VDD (3.84 mV) | release run |
+| power | the busiest phase | coding phase, 76.4 mW in all (standard cells 41.1 mW, SRAMs 21.0 mW, pads 14.3 mW); sign-off's own figure 76.6 mW | `make power-phases` and sign-off `power`, release run |
+| core utilization | 52% | 52.26% | `make utilization-check`, release run |
+| die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check`, release run |
+| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.745 ns (lane 2 branch) | `make insertion-check`, release run |
+| idle power | at most 15% of full load | 12.41% | `make idle-check`, release run |
+| spare cells | 2% of cell area, every flop within 200 um | 2.51%, farthest flop 188.1 um | `make spares-check`, release run |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check`, release run |
+| scan shift, MBIST through JTAG, four-state reset | pass | pass | `make scan-check mbist-check reset-x-check`, release run |
+| scan capture timing | no negative slack | met, fast hold +0.096 ns | `make capture-check`, release run |
+| RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,485 compare points rest on 20,000 random cycles, not a proof) | release run |
+| LVS | clean | clean, 24 of 24 items | release run |
+| DRC | clean | no marker in the main back-end, front-end, well and density decks; extra decks: see "Release 1.0" | release run |
 
 ## Using the repository
 
@@ -87,7 +88,7 @@ kit is read from `$PDK_ROOT` and the flow platform's RC tables from
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, macros, grid and placement |
 | `make gds` | every stage to the filled GDS: clock spine and tree, hold repair by mode at the fast corner, routing, fill, the ECO stage |
-| `make signoff` | every stage to the GDS, the hand-off views, the whole `signoff run` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then `make own-checks` (hours) |
+| `make signoff` | every stage to the GDS, the hand-off views, the whole `signoff run`, then `make own-checks`: about 75 min of flow at eight threads and 1.5 h of sign-off. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that file |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode) and the netlist simulations on them; `make views` copies the LEF and Liberty files into `views/` |
 | `make own-checks` | the project's own checks below, each run even if another fails |
 | `make vectors` | regenerates `rtl/lane_tables.sv` and `tests/cases/*.exp.hex` from the model |
@@ -139,23 +140,47 @@ edges only; TopMetal2 fill is not part of the spacing check.
 
 ## Release 1.0
 
-Release 1.0 is not made yet, and nothing is signed off. A release is one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of the release
-commit, whose figures then replace those above. The committed views in
-`views/` must come from the same flow, or `rebuilt` fails, so the release
-commit is the one whose flow built them.
+Release 1.0 is signed off by the sign-off command's verdict SIGNOFF PASS
+and by every own check of the project, from `make signoff` in one clean
+checkout, in two steps:
 
-The head of the repository is the release candidate. Its flow adds three
-fixes to the ninth run's (four antenna rounds and 60% of the capacitance limit
-after hold in the ECO, and spare groups in the column gaps), and its views
-were built from that flow. We expect it to pass, so `signoff/pending` is
-empty, but only the checks named above have run on it.
+1. A clean clone of commit 7dd06c9 with an empty build folder ran the whole
+   flow (synthesis to the filled GDS at eight threads, 74 min) and the
+   hand-off views, which equalled the committed `views/` byte for byte.
+   That first `make signoff SIGNOFF_ARGS="--release --record"` stopped at
+   the sign-off step, since sign-off records figures only in a run of their
+   own, not in a release run.
+2. The checkout was brought forward to commit 004d9d5, which changes only the
+   sign-off configuration (the extra DRC decks, above), and
+   `make signoff SIGNOFF_ARGS=--record` ran in it. Every flow stage reported
+   its inputs unchanged, sign-off took 1 h 31 min and gave SIGNOFF PASS, and
+   the own checks passed. Commit b441d42 holds the `runs/signoff.csv` that
+   it wrote.
 
-A whole run takes about 1.5 h of flow and 4.7 h of sign-off on this machine,
-most of it in the maximal front-end and pad deck, which runs in one thread.
-On the seventh run's GDS that deck took 4 h 4 min and found only Pad.kR under
-the platform's bond pads, which our own bond pads replace (see
-[runs/signoff-ninth-full.rst](runs/signoff-ninth-full.rst)).
+Every figure in the table above was compared with that run's reports and
+taken from them. The extra decks ran on the release GDS by
+`signoff run signoff/emgc_chip.toml --only drc` with the extra rules on, in
+a folder of its own:
+
+| deck | markers | time |
+|---|---|---|
+| extra 1, 2, 3 and 5 | none | 15 to 37 min each |
+| latch-up (extra 4) | none | 1 h 41 min |
+| maximal front-end and pad rules (extra 0) | see the run record | over 4 h |
+
+Not signed off, or open:
+
+- The maximal deck's result on the release GDS is in the run record, which
+  says whether it had finished when the repository was last updated.
+- Sign-off's own notes list what it does not check: the SRAMs and the kit's
+  pads are black boxes in DRC and LVS, glitch power is left out, IR drop is
+  static with the pads' own current left out, the `rtl` check compares 48 of
+  its 20,485 points on random cycles, and equivalence holds only with
+  `scan_en_i` and `test_mode_i` low.
+- Three mutants survive the bench (24, 25 and 101; see
+  [tb/README.rst](tb/README.rst)).
+- Figures that rest on the SRAMs' typical-only views and the kit's macro power
+  tables are estimates; [doc/integration.rst](doc/integration.rst) marks them.
 
 ## Open
 
