@@ -33,6 +33,18 @@ How it ran
    figures to ``runs/signoff.csv`` (commit b441d42). The own checks then
    passed again.
 
+4. The checkout was brought forward to b441d42, and ``signoff run
+   signoff/emgc_chip.toml --release --out build/signoff/release`` applied the
+   release bars (nothing open, figures within 2% of ``runs/signoff.csv``). It
+   took 4,476 s and ended::
+
+       SIGNOFF PASS emgc_chip: 31 passed; not applicable: frozen, levels, faults
+
+   ``record`` passed 27 of 27 items, and every recorded figure equalled step
+   3's. Its mutant draw held another control mutant as number 103 (the BIST
+   fail flag that never sets), which survived, so control gave 18 of 20
+   there against 19 of 20 in step 3; both pass the bar of 14.
+
 The flow is the same bit for bit as the tenth run's (the flow of c0a1fbd with
 the ECO of 96cfe5c, run in another folder): ``synth.v``, ``place.odb``,
 ``cts.odb``, ``test_hold.odb``, ``route.odb``, ``finish.odb`` and
@@ -101,8 +113,9 @@ tables and their slew not judged.
 
 The surviving mutants are 24 (the front-end clock inverted at its test-mode
 mux), 25 (a lane clock gate's test enable inverted) and 101 (a BIST read
-enable held during writes). They are the known survivors that
-``tb/README.rst`` describes; no new test was written for them in this run.
+enable held during writes), and 103 in the run with the release bars (the
+BIST fail flag that never sets). They are the known survivors that
+``tb/README.rst`` describes; no new test was written for them.
 
 Own checks
 ----------
@@ -136,7 +149,10 @@ on), beside the release run::
     extra5                     26 min       no marker
     extra4 (latch-up)          1 h 41 min   no marker
     back, front, wells, density             no marker
-    extra0 (maximal)           started 16:35, still running at the time of
-                                            this record
+    extra0 (maximal)           2 h 36 min   no marker ("Number of DRC errors
+                                            for maximum rule set: 0")
 
-Its verdict is not part of the release run's.
+The ``drc`` check passed 3 of 3 items, with 863 KLayout rules and the density
+rules, in 10,540 s; the run ended SIGNOFF PARTIAL, as any ``--only`` run does.
+Its verdict is not part of the release run's, whose configuration leaves
+these decks out.

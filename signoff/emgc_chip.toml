@@ -13,11 +13,12 @@ gds = "$flow/final.gds"
 flow = "build/flow"
 handoff = "build/handoff"
 
-# The kit's extra DRC rules (the maximal front-end and pad deck and the latch-up deck) run in one
-# thread each and take over four hours on this 11.70 mm2 die. Sign-off leaves them out of a release
-# of over 10,000 cells, and this setting leaves them out of every run in the same way; the run prints
-# that it does. They ran on the release GDS in a run of their own (signoff run --only drc with this
-# line removed), given in the release record.
+# The kit's extra DRC rules are six decks (272 rules). Two of them run in one thread each: on this
+# 11.70 mm2 die the latch-up deck took 1.7 h and the maximal front-end and pad deck 2.6 h to 4 h.
+# Sign-off leaves the extra rules out of a release of over 10,000 cells, and this setting leaves
+# them out of every run in the same way; each run prints that it does. They ran on the release GDS
+# in a run of their own (signoff run --only drc with this setting removed), given in the release
+# record.
 [decks]
 extra_rules = false
 

@@ -22,10 +22,10 @@ built from an empty build folder (design and flow of commit 7dd06c9, sign-off
 configuration of commit 004d9d5). Sign-off passed 30 checks, with `frozen`,
 `levels`, `faults` and `record` not applicable, and every own check of the
 project passed. As sign-off does for a release of over 10,000 cells, the
-configuration leaves the kit's two extra DRC decks out (the maximal front-end
-and pad deck, and the latch-up deck, which take over four hours in one thread
-on this die). They ran on the release GDS in a run of their own; the results
-are under "Release 1.0" below. The run is recorded in
+configuration leaves the kit's six extra DRC decks out (272 rules, among them
+the maximal front-end and pad deck and the latch-up deck, which run in one
+thread each and took up to four hours on this die). They ran on the release GDS in a run of their own and found no
+marker (see "Release 1.0" below). The run is recorded in
 [runs/signoff-release.rst](runs/signoff-release.rst), and its main figures
 are in `runs/signoff.csv`.
 
@@ -51,9 +51,9 @@ listed in [runs/runs.rst](runs/runs.rst), and the release run is recorded in
 |---|---|---|---|
 | block throughput | `block_cycles` at most 81,920 | 49,452 | bench `+test=workload`, release run |
 | bench on the RTL | every run passes | 15 of 15 items pass | release run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 24, 25 and 101, listed in [tb/README.rst](tb/README.rst)) | release run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 24, 25 and 101); 18 of 20 in the run with the release bars, where 103 survived too ([tb/README.rst](tb/README.rst)) | release run |
 | coverage | 90% of lines and branches | 98.2% of lines (1,330 of 1,355), 97.4% of branches (682 of 700) | release run |
-| CI | about 20 minutes | 10 min 43 s on a clean clone (CI=true, empty HOME) | `.ci/run` at commit 004d9d5 |
+| CI | about 20 minutes | 9 min 26 s on a clean clone (CI=true, empty HOME), with `runs/signoff.csv` in place | `.ci/run` at commit 2dc87de |
 | setup, every mode and corner | no negative slack | met, worst +0.154 ns (func and mbist, slow corner) | release run |
 | hold, every mode and corner | no negative slack | met, worst +0.081 ns (func and mbist, fast corner, output hold of `ul_data_o[3]`); shift +0.119 ns | release run |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (28 of 28 items) | release run |
@@ -72,7 +72,7 @@ listed in [runs/runs.rst](runs/runs.rst), and the release run is recorded in
 | scan capture timing | no negative slack | met, fast hold +0.096 ns | `make capture-check`, release run |
 | RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,485 compare points rest on 20,000 random cycles, not a proof) | release run |
 | LVS | clean | clean, 24 of 24 items | release run |
-| DRC | clean | no marker in the main back-end, front-end, well and density decks; extra decks: see "Release 1.0" | release run |
+| DRC | clean | no marker in the main back-end, front-end, well and density decks; none in the extra decks either (maximal and latch-up rules, run on the same GDS) | release run; extra decks in a run of their own |
 
 ## Using the repository
 
@@ -142,7 +142,7 @@ edges only; TopMetal2 fill is not part of the spacing check.
 
 Release 1.0 is signed off by the sign-off command's verdict SIGNOFF PASS
 and by every own check of the project, from `make signoff` in one clean
-checkout, in two steps:
+checkout, and by a run with the release bars after it:
 
 1. A clean clone of commit 7dd06c9 with an empty build folder ran the whole
    flow (synthesis to the filled GDS at eight threads, 74 min) and the
@@ -156,9 +156,15 @@ checkout, in two steps:
    its inputs unchanged, sign-off took 1 h 31 min and gave SIGNOFF PASS, and
    the own checks passed. Commit b441d42 holds the `runs/signoff.csv` that
    it wrote.
+3. In the same checkout, brought forward to b441d42,
+   `signoff run signoff/emgc_chip.toml --release` (the release bars: nothing
+   may be open, and the figures must lie within 2% of `runs/signoff.csv`)
+   gave SIGNOFF PASS with 31 checks passed, `record` 27 of 27 among them, in
+   4,476 s.
 
-Every figure in the table above was compared with that run's reports and
-taken from them. The extra decks ran on the release GDS by
+Commits after b441d42 change only documents and a comment in the sign-off
+configuration. Every figure in the table above was compared with the release
+run's reports and taken from them. The extra decks ran on the release GDS by
 `signoff run signoff/emgc_chip.toml --only drc` with the extra rules on, in
 a folder of its own:
 
@@ -166,19 +172,19 @@ a folder of its own:
 |---|---|---|
 | extra 1, 2, 3 and 5 | none | 15 to 37 min each |
 | latch-up (extra 4) | none | 1 h 41 min |
-| maximal front-end and pad rules (extra 0) | see the run record | over 4 h |
+| maximal front-end and pad rules (extra 0) | none | 2 h 36 min |
+| all 863 rules with the density rules: sign-off `drc` | pass, 3 of 3 items | 2 h 56 min in all |
 
 Not signed off, or open:
 
-- The maximal deck's result on the release GDS is in the run record, which
-  says whether it had finished when the repository was last updated.
 - Sign-off's own notes list what it does not check: the SRAMs and the kit's
   pads are black boxes in DRC and LVS, glitch power is left out, IR drop is
   static with the pads' own current left out, the `rtl` check compares 48 of
   its 20,485 points on random cycles, and equivalence holds only with
   `scan_en_i` and `test_mode_i` low.
-- Three mutants survive the bench (24, 25 and 101; see
-  [tb/README.rst](tb/README.rst)).
+- Four mutants survive the bench (24, 25, 101 and 103; see
+  [tb/README.rst](tb/README.rst)), none of them seen at the pins in a
+  zero-delay simulation. No new test was written for them.
 - Figures that rest on the SRAMs' typical-only views and the kit's macro power
   tables are estimates; [doc/integration.rst](doc/integration.rst) marks them.
 
