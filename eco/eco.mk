@@ -69,6 +69,20 @@ ifeq ($(FLOW_OUT),build/flow)
 handoff: b1-handoff
 endif
 
+# B1's views alone. make signoff builds them before both sign-offs start, because B1's rebuilt check
+# reads them, and they are committed in views/b1, which 1.0's rebuilt patterns do not match.
+.PHONY: b1-handoff-views b1-views
+b1-handoff-views: b1-gds
+	@cmp -s $(B1_BASE)/scan_chains.txt $(B1_FLOW)/scan_chains.txt || cp $(B1_BASE)/scan_chains.txt $(B1_FLOW)/
+	@$(MAKE) --no-print-directory handoff-views FLOW_OUT=$(B1_FLOW) HANDOFF_OUT=$(B1_HANDOFF) \
+	  DESIGN_JSON=eco/design.json IDCODE=2E3C0001
+
+b1-views: b1-handoff-views
+	mkdir -p views/b1
+	cp $(B1_HANDOFF)/emgc_chip.lef $(addprefix $(B1_HANDOFF)/emgc_chip_,$(addsuffix .lib,$(handoff_corners))) views/b1/
+
+signoff: b1-handoff-views
+
 # Picture of B1's layout with the spares that the ECO used and its rerouted wiring marked
 .PHONY: b1-picture
 b1-picture: b1-gds

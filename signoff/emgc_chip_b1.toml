@@ -56,6 +56,15 @@ max = 29
 [decks]
 extra_rules = false
 
+# B1's committed LEF abstract and Liberty models equal those that its hand-off builds
+[[rebuilt]]
+committed = "views/b1/emgc_chip.lef"
+built = "$handoff/emgc_chip.lef"
+
+[[rebuilt]]
+committed = "views/b1/emgc_chip_*.lib"
+built = "$handoff/emgc_chip_*.lib"
+
 # Our own SRAM models follow the datasheet, check the port protocol and take a stuck or shorted
 # bit in one named instance from a plusarg
 [[macro]]
