@@ -31,25 +31,32 @@ early: place
 floorplan-check: place
 	$(PYTHON) flow/check_floorplan.py build/flow/place.odb
 
-# Every stage to the GDS for release 1.0 and revision B1, then both sign-offs side by side and the
-# project's own checks on both. Each runs even after another has failed, and the target fails if
-# any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs' figures.
+# Every stage to the GDS for release 1.0 and revision B1, then the two sign-offs one after the other
+# and both revisions' own checks beside the first. A sign-off holds up to 18.5 GiB in its own process
+# and about 9 GiB more in DRC while it runs, so two side by side pass 40 GiB; the schedule and its
+# sampled figures are in the README. Each part runs even after another has failed, and the target
+# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies the release bars.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 10
 signoff: gds b1-gds
 	@mkdir -p build/signoff
-	@status=0; \
-	signoff run signoff/emgc_chip.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/emgc_chip \
-	  > build/signoff/emgc_chip.log 2>&1 & release=$$!; \
-	signoff run signoff/emgc_chip_b1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/emgc_chip_b1 \
-	  > build/signoff/emgc_chip_b1.log 2>&1 & revision=$$!; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory own-checks-b1 > build/signoff/own_checks_b1.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	wait $$revision || status=1; \
+	@python3 flow/memory_sampler.py --out build/signoff/memory --pid $$$$ --label "make signoff $(SIGNOFF_ARGS)" & sampler=$$!; \
+	status=0; \
+	{ checks=0; \
+	  $(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 || checks=1; \
+	  $(MAKE) --no-print-directory own-checks-b1 > build/signoff/own_checks_b1.log 2>&1 || checks=1; \
+	  exit $$checks; } & own=$$!; \
+	for name in emgc_chip emgc_chip_b1; do \
+	  echo "signoff $$name: started $$(date -u +%H:%M:%S)"; \
+	  signoff run signoff/$$name.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$$name \
+	    > build/signoff/$$name.log 2>&1 || status=1; \
+	done; \
+	wait $$own || status=1; \
+	kill -TERM $$sampler 2>/dev/null || true; wait $$sampler || true; \
 	for log in emgc_chip emgc_chip_b1 own_checks own_checks_b1; do \
 	  echo "== $$log"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|own checks" build/signoff/$$log.log || true; \
 	done; \
+	cat build/signoff/memory/memory_peaks.txt; \
 	exit $$status
 
 # Targets that the sign-off command does not measure, on the final layout and netlist
