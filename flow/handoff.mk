@@ -42,7 +42,7 @@ endef
 .PHONY: handoff handoff-views handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty \
   $(addprefix handoff-liberty-,$(handoff_corners)) handoff-clocks handoff-scan handoff-mbist views
 
-handoff: handoff-views handoff-clocks handoff-scan handoff-mbist
+handoff: handoff-views handoff-clocks handoff-scan handoff-mbist handoff-sdf
 
 handoff-views: handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty
 
@@ -102,3 +102,6 @@ views: handoff-abstract handoff-liberty
 
 # The sign-off's rebuilt check reads the built views
 signoff: handoff-views
+
+# Per-corner parasitics and SDF, and the timing-annotated scan and BIST simulations
+include flow/handoff_sdf.mk
