@@ -28,6 +28,9 @@ $(POWER_OUT)/gate/netlist.v: $(FLOW_OUT)/final.v checks/power.py
 
 $(POWER_OUT)/gate/power_sim: $(POWER_OUT)/gate/netlist.v checks/power.cpp checks/power.vlt $(POWER_BENCH)
 	[ $(words $(POWER_BENCH)) = 3 ] || { echo "$(DESIGN_JSON) lacks a bench file of $(power_bench_files)"; exit 1; }
+	# Verilator's dependency files keep absolute source paths, so objects left by a checkout at
+	# another path would stop the build
+	rm -rf $(POWER_OUT)/gate/obj
 	verilator --cc --exe --build -j 4 --timing --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  -DFUNCTIONAL --coverage-toggle --coverage-underscore --x-initial unique --x-assign unique \

@@ -59,7 +59,15 @@ def make_target(cmd):
     words = cmd.split()
     if not words or os.path.basename(words[0]) not in ("make", "gmake"):
         return None
-    targets = [w for w in words[1:] if not w.startswith("-") and "=" not in w]
+    targets = []
+    skip = False
+    for word in words[1:]:
+        if skip:
+            skip = False
+        elif word in ("-C", "-f", "-j", "-l", "-I", "-o", "-W", "--file", "--directory"):
+            skip = True
+        elif not word.startswith("-") and "=" not in word:
+            targets.append(word)
     return targets[-1] if targets else "make"
 
 
