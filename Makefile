@@ -31,11 +31,12 @@ early: place
 floorplan-check: place
 	$(PYTHON) flow/check_floorplan.py build/flow/place.odb
 
-# Every stage to the GDS for release 1.0 and revision B1, then the two sign-offs one after the other
-# and both revisions' own checks beside the first. A sign-off holds up to 18.5 GiB in its own process
-# and about 9 GiB more in DRC while it runs, so two side by side pass 40 GiB; the schedule and its
-# sampled figures are in the README. Each part runs even after another has failed, and the target
-# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies the release bars.
+# Every stage to the GDS for release 1.0 and revision B1, then the two sign-offs one after the other.
+# Beside them a second lane runs both revisions' own checks and then make handoff, whose annotated
+# simulations take over an hour. A sign-off holds up to 20 GiB in its own process and about 9 GiB
+# more in DRC, so two side by side pass 40 GiB; the schedule and its sampled figures are in the
+# README. Each part runs even after another has failed, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 signoff: gds b1-gds
@@ -45,6 +46,7 @@ signoff: gds b1-gds
 	{ checks=0; \
 	  $(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 || checks=1; \
 	  $(MAKE) --no-print-directory own-checks-b1 > build/signoff/own_checks_b1.log 2>&1 || checks=1; \
+	  $(MAKE) --no-print-directory -j 2 handoff TIMED_MBIST_JOBS=2 > build/signoff/handoff.log 2>&1 || checks=1; \
 	  exit $$checks; } & own=$$!; \
 	for name in emgc_chip emgc_chip_b1; do \
 	  echo "signoff $$name: started $$(date -u +%H:%M:%S)"; \
@@ -53,8 +55,8 @@ signoff: gds b1-gds
 	done; \
 	wait $$own || status=1; \
 	kill -TERM $$sampler 2>/dev/null || true; wait $$sampler || true; \
-	for log in emgc_chip emgc_chip_b1 own_checks own_checks_b1; do \
-	  echo "== $$log"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)|own checks" build/signoff/$$log.log || true; \
+	for log in emgc_chip emgc_chip_b1 own_checks own_checks_b1 handoff; do \
+	  echo "== $$log"; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|TIMED|SCAN|MBIST|SDF)|own checks|: done in|Error" build/signoff/$$log.log || true; \
 	done; \
 	cat build/signoff/memory/memory_peaks.txt; \
 	exit $$status

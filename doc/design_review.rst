@@ -136,3 +136,41 @@ E5     minor     B1's configuration could overwrite        B1's configuration is
                  1.0's recorded figures                    ``emgc_chip_b1`` and includes the locked  and ``runs/signoff.csv`` holds both
                                                            limits file                               names' rows
 =====  ========  ========================================  ========================================  ========================================
+
+Findings of the release 1.2 review
+----------------------------------
+
+The plan of release 1.2 (SDF and timing-annotated scan and BIST simulations, one
+``make signoff`` within the machine's memory, B1's committed views) was
+reviewed in the same way.
+
+=====  ========  ========================================  ========================================  ========================================
+item   severity  failing case                              fix                                       covered by
+=====  ========  ========================================  ========================================  ========================================
+H1     serious   a rebuilt check on B1's views fails when  ``make signoff`` builds B1's views        ``rebuilt`` of ``emgc_chip_b1`` (4 of 4
+                 the sign-off starts before they are       (``b1-handoff-views``) before either      in the measured run, and an error with
+                 built, and B1's Liberty beside 1.0's      sign-off starts; they are committed in    an empty hand-off folder), ``rebuilt``
+                 would match 1.0's pattern                 ``views/b1``                              of ``emgc_chip`` (4 of 4)
+H2     minor     rebuilding, a measured sign-off, the      two landings: the scripts, simulations,   the run records *Memory of make
+                 clean release run and the annotated       demonstrations and a measured             signoff* and *Timing-annotated scan
+                 simulations take about 6 h 45 min         ``make signoff`` first; the clean         and BIST simulations*; the release run
+                                                           release run in a session of its own       is the second landing
+H3     serious   an annotation can take no delay and log   ``-Tmax`` at the slow corner, ``-Tmin``   the clock arrivals of 13 named clock
+                 nothing (typical field empty, no          at the fast one, ``-ginterconnect``,      pins simulated within -1.6 to +4.7 ps
+                 interconnect, COND and timing checks      ``-sdf-verbose``; every SDF message held  of the timer at both corners, and an
+                 dropped in silence)                       to a short allow list; clock arrivals     SDF with 353 cells failing by 1.8 to
+                                                           measured at named registers               2.7 ns (*Timing-annotated scan and
+                                                                                                     BIST simulations*)
+H4     serious   delaying a whole clock branch shows       one leaf buffer of clk_dl 0.7 ns late,    ``make timed-shift-fault``: chain 0
+                 nothing, since a chain leaves a branch    where chain 0 passes from flop 586 to     alone wrong (728 of 1,416 random bits),
+                 only through a lockup latch               587 between two leaves with no latch      the fault placed at flop 587
+H5     serious   the memory budget left out the own        the sign-offs run one after the other,    the sampled peak of the measured
+                 checks, which build the whole netlist     with the own checks (3.3 GiB at most)     ``make signoff``: 26.1 GiB (run record
+                 in Verilator and open OpenROAD sessions   in a lane beside the first                *Memory of make signoff*)
+=====  ========  ========================================  ========================================  ========================================
+
+The review's minor points are met as follows. The fast-corner SDF comes from
+minimum-RC parasitics, the slow one from maximum RC, both equal to sign-off's
+extraction. The SDF step's constraints and scripts are in ``flow/``, outside
+``constraints/``. The release record gives the full checksums of B1's
+``synth.v`` and ``final.odb``.

@@ -374,10 +374,25 @@ emgc_chip_func.sdc           constraints of func mode, written out flat (also sh
                              mbist and capture)
 emgc_chip_slow_clocks.txt    forwarded clock delays at that corner (also typ, fast)
 scan_chains.txt              every chain's flops and lockups in shift order
+emgc_chip_slow.spef          parasitics at maximum RC for the slow corner (also
+                             ``_typ`` nominal, ``_fast`` at minimum RC)
+emgc_chip_slow.sdf           SDF 3.0 of every cell and interconnect at the slow corner
+                             (also typ, fast), from that corner's SPEF
+``*_clock_arrivals.txt``     clk_i's arrival at named registers at each corner
+                             (``emgc_chip_slow_clock_arrivals.txt`` and so on), as
+                             the annotated simulations must see it
+timed/, timed_mbist/         the annotated scan and BIST simulations and their logs
 ===========================  ==========================================================
 
-The platform's extraction rules hold a single model, so one SPEF serves all
-three corners, as in the flow's own timing. The SDC files are the
+The platform's extraction rules hold a single model, so ``emgc_chip.spef``
+is one nominal extraction, from which the Liberty models are built, as in the
+flow's own timing. The per-corner SPEF files scale its capacitance by 1.12 and
+0.88, as sign-off times the slow and fast corners. Each SDF holds the minimum
+and maximum of every delay and leaves the typical field empty, so a simulator
+must be told to read the maximum at the slow corner and the minimum at the fast
+one (Icarus ``-Tmax`` and ``-Tmin``). It holds every arc without case analysis
+and serves every mode. The SRAMs' delays in it come from their typical-process
+views at every corner. The SDC files are the
 constraints as the timer holds them after reading ``constraints/``, where
 the reasons for every exception are written.
 
@@ -399,5 +414,5 @@ B1          0x2E3C0001   no-operation, dropped with no flag   Metal1 to Metal5, 
 
 ``make handoff`` also builds B1's views into ``build/b1/handoff/``, with the
 same files and checks as above, from the ECO database in ``build/b1/flow/``.
-B1's Liberty models are not committed, and the run record *Revision B1 ECO*
-gives the change and its timing.
+B1's LEF and Liberty models are committed in ``views/b1/`` (``make b1-views``),
+and the run record *Revision B1 ECO* gives the change and its timing.

@@ -104,4 +104,4 @@ views: handoff-abstract handoff-liberty
 signoff: handoff-views
 
 # Per-corner parasitics and SDF, and the timing-annotated scan and BIST simulations
-include flow/handoff_sdf.mk
+include flow/handoff_sdf.mk checks/timed.mk checks/timed_mbist.mk

@@ -26,6 +26,7 @@ spine, tree    cts         -0.65      -23.8      -5.46      --        --     -- 
 release        all         +0.154     0          +0.081     0         0 (+)  0.812        ``signoff-release.rst``
 1.1, 1.0       all         +0.154     0          +0.081     0         0      0.812        ``signoff-release-1.1.rst``
 1.1, B1        eco         +0.154     0          +0.081     0         0      0.812        ``eco-b1.rst``
+1.2 measured   all         +0.154     0          +0.081     0         0      0.812        ``signoff-memory.rst``
 =============  ==========  =========  =========  =========  ========  =====  ===========  =====================================
 
 Placement timing is with ideal clocks. The tree, route and finish rows are
@@ -46,3 +47,11 @@ clean checkout (SIGNOFF PASS); its flow equals the tenth run's bit for bit.
 on the same GDS (see the record).
 The 1.1 rows are ``make signoff`` in a clean checkout with both revisions: 1.0
 with its database rebuilt bit for bit, and B1 after its metal-only ECO.
+The 1.2 measured row is ``make signoff SIGNOFF_ARGS=--release`` in the working
+checkout on the 1.1 databases, with the sign-offs one after the other and the
+memory sampled (SIGNOFF PASS for both revisions with the release bars).
+
+Records of analyses and simulations without a row above: *Flow timing against
+sign-off at the slow corner* (``timing-pessimism.rst``), *Power by class and by
+unit on the release database* (``power-by-class.rst``) and the annotated scan
+and BIST simulations (``timed-simulations.rst``).

@@ -91,13 +91,14 @@ kit is read from `$PDK_ROOT` and the flow platform's RC tables from
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, macros, grid and placement |
 | `make gds` | every stage to the filled GDS: clock spine and tree, hold repair by mode at the fast corner, routing, fill, the ECO stage |
-| `make signoff` | every stage to 1.0's GDS and B1's ECO, 1.0's hand-off views, both sign-offs side by side (`signoff/emgc_chip.toml` and `signoff/emgc_chip_b1.toml`, seven cores each) and the own checks of both revisions: about 75 min of flow at eight threads, 25 min of ECO and 1.5 h of sign-off. `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that file |
+| `make signoff` | every stage to 1.0's GDS and B1's ECO, both revisions' hand-off views, then 1.0's sign-off and B1's one after the other (`signoff/emgc_chip.toml` and `signoff/emgc_chip_b1.toml`, ten jobs each), and beside them both revisions' own checks followed by `make handoff`. It needs the whole machine: nothing else may run beside it. The run that measured this schedule, before `make handoff` joined the second lane, took 2 h 50 min after the flow and peaked at 26.1 GiB (run record *Memory of make signoff*); the annotated simulations add about 1.1 GB each, at most eight at a time; from an empty build folder add about 75 min of flow at eight threads and 25 min of ECO. `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that file |
 | `make b1-source`, `make b1-synth` | the patched copy of `rtl/` and `tb/` in `build/b1/src`, and B1's reference netlist from it |
 | `make b1-eco`, `make b1-gds` | B1's metal-only ECO on the release database (`eco/b1_eco.tcl`) and its GDS, in `build/b1/flow` |
 | `make b1-bench` | `signoff run --only lock,design,bench,coverage,mutants` on B1 |
 | `make b1-picture` | B1's layout picture with the ECO's spares and wiring marked |
 | `make own-checks-b1` | the own checks on B1, with its IDCODE, design description and used spares |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode) and the netlist simulations on them, for 1.0 in `build/handoff` and for B1 in `build/b1/handoff`; `make views` copies 1.0's LEF and Liberty files into `views/` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode), per-corner SPEF and SDF (slow from maximum RC, typical, fast from minimum RC), the zero-delay scan and BIST simulations, and the timing-annotated scan and BIST simulations at the slow and fast corners, for 1.0 in `build/handoff` and for B1 in `build/b1/handoff`; `make views` and `make b1-views` copy the LEF and Liberty files into `views/` and `views/b1/` |
+| `make timed-shift-fault`, `make timed-capture-fault`, `make timed-mbist-demo` | the annotated simulations on a bad input, each of which must fail: a fast SDF with one leaf clock buffer late, a capture reference with one bit changed, a stuck bit that the BIST does not report |
 | `make own-checks` | the project's own checks below, each run even if another fails |
 | `make vectors` | regenerates `rtl/lane_tables.sv` and `tests/cases/*.exp.hex` from the model |
 | `make picture`, `make final-picture` | the layout picture of the placed or the final database |
@@ -126,7 +127,8 @@ records).
 
 Their limits, as far as they know them, are these: the scan and MBIST
 simulations have no delays, so they prove connections and order but not
-timing; the MBIST run is two-state; the four-state run is mostly idle and does
+timing (the annotated simulations of `make handoff` add the delays, see
+Release 1.2); the MBIST run is two-state; the four-state run is mostly idle and does
 not check data registers without a reset; the power figures take a duty cycle
 of 0.5 on every net but the SRAM enables; the insertion check judges rising
 edges only; TopMetal2 fill is not part of the spacing check.
@@ -248,6 +250,44 @@ Open for release 1.1:
   that the pins cannot confirm.
 - B1's Liberty and LEF views are built by `make handoff` but not committed.
 - Nine masks change. Holding the route below Metal4 was not tried.
+
+## Release 1.2 (in progress)
+
+Release 1.2 changes no design: both revisions' RTL, patches, flow and ECO
+scripts and databases are those of release 1.1, and every flow stage reports
+its inputs unchanged. It adds to the hand-off and to the sign-off run:
+
+- SDF of each revision's final netlist at the slow, typical and fast corners,
+  from per-corner parasitics equal to sign-off's (maximum RC at slow, minimum
+  at fast), and timing-annotated scan shift, scan capture and memory BIST
+  simulations at the slow and fast corners in `make handoff`
+  ([runs/timed-simulations.rst](runs/timed-simulations.rst)). They prove that
+  the chains shift and capture and that the BIST runs through JTAG with the
+  clock tree's real skew against the data. Icarus does not evaluate the
+  cells' timing checks, so setup and hold windows stay with the sign-off
+  timing, and the SRAMs are timed only by their clock-to-output.
+- A `make signoff` that fits the machine: the sign-offs run one after the
+  other, with the own checks and `make handoff` in a second lane, under a
+  memory sampler ([runs/signoff-memory.rst](runs/signoff-memory.rst)). One
+  sign-off peaks at 26.1 GiB and the own checks at 3.3 GiB.
+- B1's LEF and Liberty views, committed in `views/b1/` and held by B1's
+  `rebuilt` check.
+- Two analyses for the next full-layer revision: the flow's 0.297 ns of
+  slow-corner setup pessimism against sign-off, all of it the kit's newer cell
+  library with pin capacitance ranges
+  ([runs/timing-pessimism.rst](runs/timing-pessimism.rst)), and power by class
+  and unit with what could be recovered
+  ([runs/power-by-class.rst](runs/power-by-class.rst)).
+
+The measured `make signoff SIGNOFF_ARGS=--release` (in the working checkout,
+on the 1.1 databases) gave SIGNOFF PASS for 1.0 (31 passed) and B1 (32
+passed) with the release bars, and every own check of B1; two of 1.0's own
+checks failed there on stale objects in the build folder and passed once
+rerun. Still open for the release: the clean release run with an empty build
+folder, the annotated simulations on the SDF that the committed step writes
+(the runs so far read an SDF written with the kit's own cell library, 1 to 2%
+slower per clock stage), and the run time and memory of `make signoff` with
+`make handoff` in its second lane.
 
 ## Open
 
