@@ -51,15 +51,15 @@ Both revisions' own checks run one after the other. Each check's peak, summed
 over its processes (the Verilator builds and their compiler jobs, the OpenROAD
 sessions), from the whole run below:
 
-================  ====================  ====================
-check             1.0 (GiB)             B1 (GiB)
-================  ====================  ====================
-mbist-check       3.2                   3.1
-power-phases      3.3 (rerun, see below)  3.2
-scan-check        1.5                   1.4
-physical-check    1.0                   1.0
-capture-check     0.7                   0.7
-================  ====================  ====================
+================  ========================  ==========
+check             1.0 (GiB)                 B1 (GiB)
+================  ========================  ==========
+mbist-check       3.2                       3.1
+power-phases      3.3 (rerun, see below)    3.2
+scan-check        1.5                       1.4
+physical-check    1.0                       1.0
+capture-check     0.7                       0.7
+================  ========================  ==========
 
 The lane of own checks never held more than 3.3 GiB at once.
 
@@ -70,6 +70,14 @@ Schedule
 and both revisions' own checks in a second lane beside the first sign-off.
 The expected peak is one sign-off's 26 GiB with 3.3 GiB of own checks, under
 the 40 GiB that the machine can give with its 48 GiB.
+
+After this run, ``make handoff`` joined the second lane, after the own checks,
+because its annotated simulations take over an hour each and would otherwise
+follow the sign-offs. It runs at most eight simulations at once (two per
+revision of the scan, two of the BIST), each with 0.6 GB in vvp and up to
+0.6 GB in its runner, and a run waits while less than 4 GB is free. That
+adds at most about 9 GiB to the 26 GiB above. This lane has not been
+measured yet; the release run's record gives its figures.
 
 The whole run
 -------------
