@@ -23,6 +23,10 @@ timed_mbist_command = python3 checks/timed_sim.py --bench checks/timed_mbist_tb.
   --plusarg +idcode=$(IDCODE) --plusarg +jtag_input_delay=$(timed_mbist_input_delay_$(1)) \
   --plusarg +min_tdo_delay=1.0 $(3)
 
+# The SRAM model reports a port protocol violation with $error, which neither the bench nor the
+# runner sees, so each run's log must hold no such line.
+timed_mbist_model_errors = ! grep -a '^\(ERROR\|WARNING\): ' $(timed_mbist_out)/$(@:timed-mbist-%=%)/sim.log
+
 timed_mbist_inputs = $(HANDOFF_OUT)/emgc_chip.v checks/timed_mbist_tb.sv checks/timed_sim.py \
   checks/timed_sdf_allow.txt checks/timed_mbist.mk $(timed_mbist_model) $(handoff_kit_models)
 
@@ -39,10 +43,12 @@ timed-mbist: $(addprefix handoff-sdf-,$(timed_mbist_corners))
 $(addprefix timed-mbist-,$(addsuffix _clean,$(timed_mbist_corners))): timed-mbist-%_clean: handoff-sdf-%
 	$(idcode_valid)
 	$(call handoff_stage,handoff_timed_mbist_$*_clean,$(timed_mbist_inputs) $(HANDOFF_OUT)/emgc_chip_$*.sdf,timed_mbist/$*_clean/summary.txt,$(call timed_mbist_command,$*,$*_clean),TIMED PASS mbist $*: .*)
+	$(timed_mbist_model_errors)
 
 $(addprefix timed-mbist-,$(addsuffix _fault,$(timed_mbist_corners))): timed-mbist-%_fault: handoff-sdf-%
 	$(idcode_valid)
 	$(call handoff_stage,handoff_timed_mbist_$*_fault,$(timed_mbist_inputs) $(HANDOFF_OUT)/emgc_chip_$*.sdf,timed_mbist/$*_fault/summary.txt,$(call timed_mbist_command,$*,$*_fault,--plusarg +checkerboard --plusarg +sram_stuck=$(timed_mbist_stuck) --plusarg +expect_fault=$(TIMED_MBIST_FAULT)),TIMED PASS mbist $*: .*)
+	$(timed_mbist_model_errors)
 
 # The bench must fail a run whose stuck bit goes unreported. The stuck bit names a memory that the
 # chip does not have, so the run reads clean where the bench expects the flag of TIMED_MBIST_FAULT.

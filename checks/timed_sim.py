@@ -466,11 +466,16 @@ def main():
         # brackets are escaped and the entry names one port.
         sdf = os.path.join(build, "annotate.sdf")
         bit_index = re.compile(r"(?<!\\)\[(\d+)(?<!\\)\]")
+        single_and = re.compile(r"(?<!&)&(?!&)")
         with open(arguments.sdf) as source, open(sdf, "w") as target:
             for line in source:
                 line = line.replace("\\.", "\\/")
                 if "INTERCONNECT" not in line:
                     line = bit_index.sub(r"\\[\1\\]", line)
+                # Icarus takes only && in a COND expression and stops reading the file at a
+                # single &, which OpenSTA writes for some cells. On one-bit terms both mean the same.
+                if "(COND" in line:
+                    line = single_and.sub("&&", line)
                 target.write(line)
         field = 2 if arguments.corner == "slow" else 0
         sdf_cells, interconnects, empty_chosen = read_sdf(sdf, field)

@@ -190,6 +190,19 @@ memory (``0x7ffb``, all twelve flags) with the checkerboard: each ``rdata_q``
 took its macro's word a cycle early. That is how the output delay above was
 found.
 
+The SDF that the committed step writes, with sign-off's cell library, holds
+2,275 COND entries of ``sg13g2_mux2`` and ``sg13g2_a21o`` cells with a single
+``&`` (``A0 == 1'b1 & A1 == 1'b0``), where the earlier SDF had ``&&``. Icarus
+13 takes only ``&&``, reports "Invalid/malformed COND" and stops reading the
+file at the first such entry (line 122,113), so BIST runs on that SDF read a
+wrong IDCODE and the runner failed them, as it must. Its summary still
+counted 46,246 annotated cells, because it counts from the SDF rather than
+from what Icarus placed. The runner's SDF copy now writes ``&&`` in COND
+expressions, which Icarus drops in any case. No whole run has been made with
+that change yet. The BIST targets also fail a run whose log holds an
+``ERROR:`` or ``WARNING:`` line of the SRAM model; that was seen to fail only
+on a copy of a log with such a line added.
+
 What the simulations do not show
 --------------------------------
 
