@@ -115,21 +115,17 @@ B1          fast    scan: shift and capture      -1.1 to +4.7    pass, 0 of    7
 1.0         fast    BIST, stuck bit in u_t2      --              0x0023        72           0.54
 B1          slow    BIST, stuck bit in u_t2      --              0x0023        66           0.54
 B1          fast    BIST, stuck bit in u_t2      --              0x0023        67           0.54
-1.0         slow    BIST, clean (cells only)     --              0x0001        25           0.55
-1.0         fast    BIST, clean (cells only)     --              0x0001        21           0.55
-B1          slow    BIST, clean (cells only)     --              0x0001        18           0.55
-B1          fast    BIST, clean (cells only)     --              0x0001        24           0.55
+1.0         slow    BIST, clean                  --              0x0001        80           0.54
+1.0         fast    BIST, clean                  --              0x0001        81           0.54
+B1          slow    BIST, clean                  --              0x0001        84           0.54
+B1          fast    BIST, clean                  --              0x0001        79           0.54
 ==========  ======  ===========================  ==============  ============  ===========  ======
 
-Every run read its revision's IDCODE (0x1E3C0001 and 0x2E3C0001). The clean
-BIST runs with the whole SDF were started and stopped before they ended, and
-are still to be run. The clean runs in the table read an SDF copy with the
-cell delays alone, without the interconnect entries, and so show less than the
-others: a clean run to DONE with no FAIL at both corners on both revisions,
-with the cells' delays but not the wires'. They ran vvp directly, without the
-runner's annotation check. The scan runs
-and the BIST runs with the stuck bit had the annotation counts given above and
-no message outside the allow list. The runs used the targets of ``checks/timed.mk`` and
+Every run read its revision's IDCODE (0x1E3C0001 and 0x2E3C0001). Every BIST run reached DONE
+10,475 core cycles after the request, as in the zero-delay check, and TDO
+changed 8.11 ns after the TCK edge at the slow corner and 3.22 ns at the fast
+one. The scan and BIST runs had the annotation counts given above and no
+message outside the allow list. The runs used the targets of ``checks/timed.mk`` and
 ``checks/timed_mbist.mk`` with ``HANDOFF_OUT`` set to scratch folders outside
 the repository, on the netlists of ``build/handoff`` and ``build/b1/handoff``.
 

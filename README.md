@@ -286,8 +286,8 @@ checks failed there on stale objects in the build folder and passed once
 rerun. Still open for the release: the clean release run with an empty build
 folder, the annotated simulations on the SDF that the committed step writes
 (the runs so far read an SDF written with the kit's own cell library, 1 to 2%
-slower per clock stage), the clean BIST runs with the whole SDF (so far only
-with the cell delays), and the run time and memory of `make signoff` with
+slower per clock stage, and at which Icarus stopped reading until the runner
+wrote `&&` in its COND expressions), and the run time and memory of `make signoff` with
 `make handoff` in its second lane.
 
 ## Open
