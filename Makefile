@@ -46,7 +46,7 @@ signoff: gds b1-gds
 	{ checks=0; \
 	  $(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 || checks=1; \
 	  $(MAKE) --no-print-directory own-checks-b1 > build/signoff/own_checks_b1.log 2>&1 || checks=1; \
-	  $(MAKE) --no-print-directory -j 2 handoff TIMED_MBIST_JOBS=2 > build/signoff/handoff.log 2>&1 || checks=1; \
+	  $(MAKE) --no-print-directory -j 4 handoff TIMED_MBIST_JOBS=2 > build/signoff/handoff.log 2>&1 || checks=1; \
 	  exit $$checks; } & own=$$!; \
 	for name in emgc_chip emgc_chip_b1; do \
 	  echo "signoff $$name: started $$(date -u +%H:%M:%S)"; \

@@ -12,15 +12,16 @@ b1_patches = $(sort $(wildcard eco/b1_*.patch))
 b1-design:
 	python3 eco/design.py > eco/design.json
 
+# Each run patches a folder of its own, named by its shell's process id, since make signoff's second
+# lane can run this recipe in two makes at once; the copy in B1_SRC is replaced only when it changes.
 b1-source:
 	@python3 eco/design.py | cmp -s - eco/design.json || \
 	  { echo "b1-source: eco/design.json is older than design.json; run make b1-design"; exit 1; }
-	@rm -rf $(B1_SRC).new
-	@mkdir -p $(B1_SRC).new
-	@cp -r rtl tb $(B1_SRC).new/
-	@for patch in $(b1_patches); do patch -s -p1 -d $(B1_SRC).new < $$patch; done
-	@if [ -d $(B1_SRC) ] && diff -rq $(B1_SRC) $(B1_SRC).new > /dev/null; then rm -rf $(B1_SRC).new; \
-	  else rm -rf $(B1_SRC); mv $(B1_SRC).new $(B1_SRC); echo "b1-source: patched copy in $(B1_SRC)"; fi
+	@new=$(B1_SRC).new.$$$$; rm -rf $$new; mkdir -p $$new; \
+	cp -r rtl tb $$new/; \
+	for patch in $(b1_patches); do patch -s -p1 -d $$new < $$patch || exit 1; done; \
+	if [ -d $(B1_SRC) ] && diff -rq $(B1_SRC) $$new > /dev/null; then rm -rf $$new; \
+	else rm -rf $(B1_SRC); mv $$new $(B1_SRC); echo "b1-source: patched copy in $(B1_SRC)"; fi
 
 # B1's reference netlist, from the patched RTL with 1.0's synthesis script
 b1-synth: b1-source

@@ -33,12 +33,16 @@ endef
 .PHONY: synth floorplan macros pdn place
 
 # Synthesis hashes only the design file's entries that it reads, so that a new bench run does not
-# rebuild the layout
+# rebuild the layout. The list is replaced only when it changes, and then by a rename, since makes
+# side by side (make handoff's) run this recipe at the same moment and one must never hash the file
+# while another rewrites it.
 synth:
 	@mkdir -p $(FLOW_OUT)
 	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); \
 	  json.dump({key: design.get(key) for key in ("top", "files", "inc", "defines", "macros", "clocks")}, sys.stdout, sort_keys=True)' \
-	  > $(FLOW_OUT)/synth_inputs.json
+	  > $(FLOW_OUT)/synth_inputs.json.$$$$; \
+	if cmp -s $(FLOW_OUT)/synth_inputs.json.$$$$ $(FLOW_OUT)/synth_inputs.json; then rm -f $(FLOW_OUT)/synth_inputs.json.$$$$; \
+	else mv $(FLOW_OUT)/synth_inputs.json.$$$$ $(FLOW_OUT)/synth_inputs.json; fi
 	$(call flow_stage,synth,flow/synth.tcl $(FLOW_OUT)/synth_inputs.json $(flow_rtl),synth.v,yosys -c flow/synth.tcl)
 
 floorplan: synth
