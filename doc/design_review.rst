@@ -154,19 +154,23 @@ H1     serious   a rebuilt check on B1's views fails when  ``make signoff`` buil
 H2     minor     rebuilding, a measured sign-off, the      two landings: the scripts, simulations,   the run records *Memory of make
                  clean release run and the annotated       demonstrations and a measured             signoff* and *Timing-annotated scan
                  simulations take about 6 h 45 min         ``make signoff`` first; the clean         and BIST simulations*; the release run
-                                                           release run in a session of its own       is the second landing
+                                                           release run in a session of its own       is the second landing (*Release 1.2
+                                                                                                     sign-off run*, 4 h 43 min)
 H3     serious   an annotation can take no delay and log   ``-Tmax`` at the slow corner, ``-Tmin``   the clock arrivals of 13 named clock
                  nothing (typical field empty, no          at the fast one, ``-ginterconnect``,      pins simulated within -1.6 to +4.7 ps
                  interconnect, COND and timing checks      ``-sdf-verbose``; every SDF message held  of the timer at both corners, and an
                  dropped in silence)                       to a short allow list; clock arrivals     SDF with 353 cells failing by 1.8 to
                                                            measured at named registers               2.7 ns (*Timing-annotated scan and
-                                                                                                     BIST simulations*)
+                                                                                                     BIST simulations*); -2.0 to +5.6 ps in
+                                                                                                     the release run
 H4     serious   delaying a whole clock branch shows       one leaf buffer of clk_dl 0.7 ns late,    ``make timed-shift-fault``: chain 0
                  nothing, since a chain leaves a branch    where chain 0 passes from flop 586 to     alone wrong (728 of 1,416 random bits),
                  only through a lockup latch               587 between two leaves with no latch      the fault placed at flop 587
 H5     serious   the memory budget left out the own        the sign-offs run one after the other,    the sampled peak of the measured
                  checks, which build the whole netlist     with the own checks (3.3 GiB at most)     ``make signoff``: 26.1 GiB (run record
-                 in Verilator and open OpenROAD sessions   in a lane beside the first                *Memory of make signoff*)
+                 in Verilator and open OpenROAD sessions   in a lane beside the first                *Memory of make signoff*); the release
+                                                                                                     run's 34.2 GiB with eight annotated
+                                                                                                     simulations
 =====  ========  ========================================  ========================================  ========================================
 
 The review's minor points are met as follows. The fast-corner SDF comes from

@@ -27,6 +27,8 @@ release        all         +0.154     0          +0.081     0         0 (+)  0.8
 1.1, 1.0       all         +0.154     0          +0.081     0         0      0.812        ``signoff-release-1.1.rst``
 1.1, B1        eco         +0.154     0          +0.081     0         0      0.812        ``eco-b1.rst``
 1.2 measured   all         +0.154     0          +0.081     0         0      0.812        ``signoff-memory.rst``
+1.2, 1.0       all         +0.154     0          +0.081     0         0      0.812        ``signoff-release-1.2.rst``
+1.2, B1        all         +0.154     0          +0.081     0         0      0.812        ``signoff-release-1.2.rst``
 =============  ==========  =========  =========  =========  ========  =====  ===========  =====================================
 
 Placement timing is with ideal clocks. The tree, route and finish rows are
@@ -50,6 +52,9 @@ with its database rebuilt bit for bit, and B1 after its metal-only ECO.
 The 1.2 measured row is ``make signoff SIGNOFF_ARGS=--release`` in the working
 checkout on the 1.1 databases, with the sign-offs one after the other and the
 memory sampled (SIGNOFF PASS for both revisions with the release bars).
+The 1.2 rows are the release run: ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout with an empty build folder, both databases rebuilt bit for bit,
+SIGNOFF PASS for both revisions with the release bars.
 
 Records of analyses and simulations without a row above: *Flow timing against
 sign-off at the slow corner* (``timing-pessimism.rst``), *Power by class and by

@@ -76,8 +76,10 @@ because its annotated simulations take over an hour each and would otherwise
 follow the sign-offs. It runs at most eight simulations at once (two per
 revision of the scan, two of the BIST), each with 0.6 GB in vvp and up to
 0.6 GB in its runner, and a run waits while less than 4 GB is free. That
-adds at most about 9 GiB to the 26 GiB above. This lane has not been
-measured yet; the release run's record gives its figures.
+adds at most about 9 GiB to the 26 GiB above. Until the release run,
+``make signoff`` ran ``make handoff`` at two jobs, which let only one
+revision's simulations run at a time; it runs it at four jobs now, so that
+both revisions' run side by side.
 
 The whole run
 -------------
@@ -109,5 +111,49 @@ each build, and ``make power-phases idle-check`` then passed in 380 s (power
 window 76.387 mW at the coding phase, idle ratio 12.41%), peaking at 3.3 GiB.
 B1's own checks, which had a fresh folder, passed in the run.
 
-The release run in a clean checkout with an empty build folder is still to
-come, and its record gives its own figures.
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of d116632 with an
+empty build folder (run record *Release 1.2 sign-off run*) built both
+revisions' flows (1 h 44 min with the views), and then ran the sign-offs and
+the second lane in 10,776 s, with nothing else on the machine. The sampler
+covered that part:
+
+==============================  ===============================================
+result                          figure
+==============================  ===============================================
+1.0 sign-off                    SIGNOFF PASS, 31 passed, release bars, 78 min
+B1 sign-off                     SIGNOFF PASS, 32 passed, release bars, 85 min
+own checks                      all seven pass on both revisions, done 40 min
+                                after the first sign-off started
+make handoff                    every stage and all twelve annotated
+                                simulations pass; the last ended with the run
+run peak (its own processes)    34.2 GiB at 7,562 s: B1's sign-off process
+                                15.1, its DRC 9.1, eight annotated
+                                simulations 8.7, its LVS 1.2
+machine peak used               34.2 GiB at the same time
+==============================  ===============================================
+
+====================================  ============  ==========
+tag                                   peak (GiB)    at (s)
+====================================  ============  ==========
+B1 sign-off process                   19.19         6,529
+1.0 sign-off process                  17.70         1,486
+B1 drc                                9.07          7,560
+1.0 drc                               9.02          2,512
+B1 timing                             8.52          4,872
+1.0 timing                            8.16          110
+make handoff, BIST simulations        5.48          3,014
+make handoff, scan simulations        5.47          3,504
+routing, each revision                3.06          --
+make handoff, zero-delay BIST         2.43          2,514
+own checks, largest (power-phases)    2.18          2,056
+lvs, each revision                    1.92          --
+every other check                     1.7 or less   --
+====================================  ============  ==========
+
+At the run's peak the two ``make handoff`` tags held the eight simulations
+then running, four scan and four BIST runs of both revisions (the sampler
+names each group after one of its make targets). The run stayed 5.8 GiB
+below the 40 GiB budget.

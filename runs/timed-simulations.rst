@@ -6,9 +6,9 @@ connections and order and the BIST's function, but not the clock tree's skew
 against the data. ``make handoff`` now writes SDF of each revision's final
 netlist at three corners and runs the scan and BIST simulations on that netlist
 in Icarus 13 with the SDF of the slow and of the fast corner annotated. This
-record gives the first runs, made while the scripts were written, and the
-failure demonstrations. The release run repeats the simulations in a clean
-checkout.
+record gives the first runs, made while the scripts were written, the
+failure demonstrations, and the release run, which repeated every simulation
+in a clean checkout on the SDF that the committed step writes.
 
 SDF
 ---
@@ -194,10 +194,52 @@ file at the first such entry (line 122,113), so BIST runs on that SDF read a
 wrong IDCODE and the runner failed them, as it must. Its summary still
 counted 46,246 annotated cells, because it counts from the SDF rather than
 from what Icarus placed. The runner's SDF copy now writes ``&&`` in COND
-expressions, which Icarus drops in any case. No whole run has been made with
-that change yet. The BIST targets also fail a run whose log holds an
+expressions, which Icarus drops in any case; the release run below is the
+first whole set of runs with that change, and every run passed. The BIST targets also fail a run whose log holds an
 ``ERROR:`` or ``WARNING:`` line of the SRAM model; that was seen to fail only
 on a copy of a log with such a line added.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of d116632 with an
+empty build folder ran ``make -j 4 handoff`` in its second lane, beside the
+sign-offs, eight simulations at a time (run record *Release 1.2 sign-off
+run*). The SDF came from the committed step, with sign-off's cell library, and
+the runner wrote ``&&`` in its COND expressions. Every run placed 46,235 cell
+instances with IOPATH delays and 122,030 of the 122,076 interconnects, and
+logged no SDF message outside the allow list.
+
+==========  ======  ===========================  ==============  ============  ===========  ======
+revision    corner  run                          clock arrival   result        time (min)   peak
+                                                 sim - timer                                (GB)
+==========  ======  ===========================  ==============  ============  ===========  ======
+1.0         slow    scan: shift and capture      -2.0 to +3.1    pass, 0 of    94           0.54
+                                                 ps (13 pins)    25,070 bits
+1.0         fast    scan: shift and capture      -0.6 to +5.6    pass, 0 of    90           0.54
+                                                 ps              25,070 bits
+B1          slow    scan: shift and capture      -2.0 to +3.6    pass, 0 of    83           0.54
+                                                 ps              25,070 bits
+B1          fast    scan: shift and capture      -0.6 to +5.6    pass, 0 of    81           0.54
+                                                 ps              25,070 bits
+1.0, B1     zero    scan reference               --              written       9, 10        0.25
+1.0         slow    BIST, clean                  --              0x0001        69           0.54
+1.0         slow    BIST, stuck bit in u_t2      --              0x0023        73           0.54
+1.0         fast    BIST, clean                  --              0x0001        57           0.54
+1.0         fast    BIST, stuck bit in u_t2      --              0x0023        61           0.54
+B1          slow    BIST, clean                  --              0x0001        70           0.54
+B1          slow    BIST, stuck bit in u_t2      --              0x0023        65           0.54
+B1          fast    BIST, clean                  --              0x0001        63           0.54
+B1          fast    BIST, stuck bit in u_t2      --              0x0023        53           0.54
+==========  ======  ===========================  ==============  ============  ===========  ======
+
+Time is vvp's. Every BIST run read its revision's IDCODE and reached DONE
+10,475 core cycles after the request. TDO changed at most 8.038 ns after the
+TCK edge at the slow corner and 3.264 ns at the fast one (8.11 and 3.22 ns on
+the earlier SDF, written with the kit's own release of the cell library). iverilog took
+12 to 13 s and 1.1 GB per run. The failure demonstrations above were not
+repeated in the release run; they are make targets of their own, outside
+``make handoff``.
 
 What the simulations do not show
 --------------------------------

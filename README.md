@@ -32,6 +32,14 @@ are in `runs/signoff.csv`.
 **Release 1.1** adds revision B1, a metal-only ECO of 1.0 (downlink opcode 0
 as a no-operation, IDCODE 0x2E3C0001). Both revisions are signed off: one `make signoff` in a clean checkout gave SIGNOFF PASS for 1.0, and B1's sign-off, run again alone in that checkout after the out-of-memory killer had ended its first process, gave SIGNOFF PASS; every own check passed on both. See "Release 1.1" below.
 
+**Release 1.2** changes no design and adds timing-annotated scan and BIST
+simulations to the hand-off, B1's committed views and a `make signoff` that
+fits the machine. Its release run, one `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout with an empty build folder, gave SIGNOFF PASS with the
+release bars for 1.0 (31 passed) and B1 (32 passed), every own check of both
+revisions and all twelve annotated simulations passed, and it peaked at
+34.2 GiB. See "Release 1.2" below.
+
 ## RTL freeze
 
 The RTL was frozen at commit 2bd4032. Its last changes each came from a report:
@@ -91,7 +99,7 @@ kit is read from `$PDK_ROOT` and the flow platform's RC tables from
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, macros, grid and placement |
 | `make gds` | every stage to the filled GDS: clock spine and tree, hold repair by mode at the fast corner, routing, fill, the ECO stage |
-| `make signoff` | every stage to 1.0's GDS and B1's ECO, both revisions' hand-off views, then 1.0's sign-off and B1's one after the other (`signoff/emgc_chip.toml` and `signoff/emgc_chip_b1.toml`, ten jobs each), and beside them both revisions' own checks followed by `make handoff`. It needs the whole machine: nothing else may run beside it. The run that measured this schedule, before `make handoff` joined the second lane, took 2 h 50 min after the flow and peaked at 26.1 GiB (run record *Memory of make signoff*); the annotated simulations add about 1.1 GB each, at most eight at a time; from an empty build folder add about 75 min of flow at eight threads and 25 min of ECO. `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that file |
+| `make signoff` | every stage to 1.0's GDS and B1's ECO, both revisions' hand-off views, then 1.0's sign-off and B1's one after the other (`signoff/emgc_chip.toml` and `signoff/emgc_chip_b1.toml`, ten jobs each), and beside them both revisions' own checks followed by `make handoff`. It needs the whole machine: nothing else may run beside it. The release run of 1.2 took 4 h 43 min from an empty build folder (1 h 44 min of flow at eight threads, ECO and views, then 2 h 59 min of sign-offs with the own checks and `make handoff` beside them, up to eight annotated simulations at once) and peaked at 34.2 GiB (run record *Release 1.2 sign-off run*). `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that file |
 | `make b1-source`, `make b1-synth` | the patched copy of `rtl/` and `tb/` in `build/b1/src`, and B1's reference netlist from it |
 | `make b1-eco`, `make b1-gds` | B1's metal-only ECO on the release database (`eco/b1_eco.tcl`) and its GDS, in `build/b1/flow` |
 | `make b1-bench` | `signoff run --only lock,design,bench,coverage,mutants` on B1 |
@@ -251,11 +259,13 @@ Open for release 1.1:
 - B1's Liberty and LEF views are built by `make handoff` but not committed.
 - Nine masks change. Holding the route below Metal4 was not tried.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 changes no design: both revisions' RTL, patches, flow and ECO
-scripts and databases are those of release 1.1, and every flow stage reports
-its inputs unchanged. It adds to the hand-off and to the sign-off run:
+scripts are those of release 1.1, and both revisions' `synth.v` and
+`final.odb`, built from an empty build folder, have the 1.1 checksums. The
+make files changed only in how they schedule the run, none of them a stage's
+input. It adds to the hand-off and to the sign-off run:
 
 - SDF of each revision's final netlist at the slow, typical and fast corners,
   from per-corner parasitics equal to sign-off's (maximum RC at slow, minimum
@@ -268,8 +278,7 @@ its inputs unchanged. It adds to the hand-off and to the sign-off run:
   timing, and the SRAMs are timed only by their clock-to-output.
 - A `make signoff` that fits the machine: the sign-offs run one after the
   other, with the own checks and `make handoff` in a second lane, under a
-  memory sampler ([runs/signoff-memory.rst](runs/signoff-memory.rst)). One
-  sign-off peaks at 26.1 GiB and the own checks at 3.3 GiB.
+  memory sampler ([runs/signoff-memory.rst](runs/signoff-memory.rst)).
 - B1's LEF and Liberty views, committed in `views/b1/` and held by B1's
   `rebuilt` check.
 - Two analyses for the next full-layer revision: the flow's 0.297 ns of
@@ -279,16 +288,41 @@ its inputs unchanged. It adds to the hand-off and to the sign-off run:
   and unit with what could be recovered
   ([runs/power-by-class.rst](runs/power-by-class.rst)).
 
-The measured `make signoff SIGNOFF_ARGS=--release` (in the working checkout,
-on the 1.1 databases) gave SIGNOFF PASS for 1.0 (31 passed) and B1 (32
-passed) with the release bars, and every own check of B1; two of 1.0's own
-checks failed there on stale objects in the build folder and passed once
-rerun. Still open for the release: the clean release run with an empty build
-folder, the annotated simulations on the SDF that the committed step writes
-(the runs so far read an SDF written with the kit's own cell library, 1 to 2%
-slower per clock stage, and at which Icarus stopped reading until the runner
-wrote `&&` in its COND expressions), and the run time and memory of `make signoff` with
-`make handoff` in its second lane.
+The release run was `make signoff SIGNOFF_ARGS=--release` in a clean clone of
+commit d116632 with an empty build folder, then `make handoff` in the same
+checkout, which found every stage current
+([runs/signoff-release-1.2.rst](runs/signoff-release-1.2.rst)):
+
+| figure | 1.0 | B1 |
+|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS (31 passed, `rebuilt` and `record` among them) | SIGNOFF PASS (32 passed, `frozen` among them) |
+| sign-off time at ten jobs | 78 min | 85 min |
+| worst setup, worst hold | +0.154 ns, +0.081 ns | +0.154 ns, +0.081 ns |
+| own checks | all seven pass | all seven pass |
+| annotated scan, slow and fast | pass, 0 of 25,070 capture bits differ; clock arrivals -2.0 to +5.6 ps of the timer | pass, 0 of 25,070; -2.0 to +5.6 ps |
+| annotated BIST, slow and fast | IDCODE 0x1E3C0001; 0x0001 clean, 0x0023 with the stuck bit in `u_t2` | IDCODE 0x2E3C0001; 0x0001, 0x0023 |
+| annotated run times (vvp) | scan 90 to 94 min, BIST 57 to 73 min | scan 81 to 83 min, BIST 53 to 70 min |
+
+The whole `make signoff` took 4 h 43 min and held at most 34.2 GiB (B1's
+sign-off process 15.1, its DRC 9.1, eight annotated simulations 8.7 and its
+LVS 1.2 GiB at one moment), under the 40 GiB that the machine's 48 GiB allow.
+Nothing else may run beside it.
+
+Open for release 1.2:
+
+- Icarus evaluates no timing check: setup, hold, recovery, removal and pulse
+  width rest on the sign-off timing alone. The SRAMs are simulated with a
+  fixed clock-to-output from their typical-process views. The typical-corner
+  SDF is written but not simulated.
+- The capture patterns are the project's own random patterns, compared with
+  the same netlist's zero-delay simulation; they are not ATPG patterns and
+  give no fault coverage, and B1's capture reference equals 1.0's.
+- The failure demonstrations of the annotated simulations
+  (`make timed-shift-fault`, `make timed-capture-fault`,
+  `make timed-mbist-demo`) ran while the scripts were written and were not
+  run in the release run; the run record *Timing-annotated scan and BIST
+  simulations* gives them.
+- Mutant 25 still survives, as in 1.1.
 
 ## Open
 
