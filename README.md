@@ -279,6 +279,14 @@ input. It adds to the hand-off and to the sign-off run:
 - A `make signoff` that fits the machine: the sign-offs run one after the
   other, with the own checks and `make handoff` in a second lane, under a
   memory sampler ([runs/signoff-memory.rst](runs/signoff-memory.rst)).
+- New hand-off files, built by `make handoff` and not committed, in
+  `build/handoff/` for 1.0 and `build/b1/handoff/` for B1: per-corner SPEF
+  (`emgc_chip_slow.spef`, `_typ`, `_fast`), per-corner SDF
+  (`emgc_chip_slow.sdf`, `_typ`, `_fast`; minimum and maximum fields filled,
+  typical empty), the clock-arrival tables (`emgc_chip_slow_clock_arrivals.txt`
+  and so on) and the annotated simulations with their logs (`timed/`,
+  `timed_mbist/`). The integration notes, section *Hand-off views*, list
+  them.
 - B1's LEF and Liberty views, committed in `views/b1/` and held by B1's
   `rebuilt` check.
 - Two analyses for the next full-layer revision: the flow's 0.297 ns of
