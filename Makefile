@@ -5,10 +5,10 @@ PYTHON ?= python3
 FLOW_THREADS ?= 8
 export FLOW_THREADS
 
-.PHONY: test model-test vectors vectors-check bench early floorplan-check picture final-picture signoff own-checks
+.PHONY: test model-test vectors vectors-check spef-check-test bench early floorplan-check picture final-picture signoff signoff-extra own-checks
 
 # The test command of the README, run by CI
-test: model-test vectors-check bench reset-x-check early floorplan-check
+test: model-test vectors-check spef-check-test bench reset-x-check early floorplan-check
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
@@ -20,6 +20,13 @@ vectors:
 
 vectors-check: vectors
 	git diff --exit-code -- rtl/lane_tables.sv tests/cases
+
+# The flow's extraction check on its hand-written cases: the joined net passes, and the island is
+# listed alone with exit status 1
+spef-check-test:
+	$(PYTHON) flow/spef_check.py tests/cases/spef_check/joined.spef
+	status=0; listed=$$($(PYTHON) flow/spef_check.py tests/cases/spef_check/island.spef) || status=$$?; \
+	  test $$status -eq 1 && test "$$(head -n 1 <<< "$$listed")" = n1
 
 # Testbench on the RTL, its coverage and its mutants
 bench:
@@ -56,6 +63,14 @@ signoff: gds
 	cat build/signoff/memory/memory_peaks.txt; \
 	exit $$status
 
+# The kit's extra DRC rules on the final GDS. The maximal and latch-up decks run in one thread each
+# and take hours, so they stay out of the main run.
+signoff-extra: gds
+	@mkdir -p build/signoff
+	signoff run signoff/emgc_chip_extra.toml --only drc -j 6 --out build/signoff/emgc_chip_extra \
+	  > build/signoff/emgc_chip_extra.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/emgc_chip_extra.log; exit $$status
+
 # Targets that the sign-off command does not measure, on the final layout and netlist
 own_checks = scan-check mbist-check reset-x-check capture-check physical-check power-phases idle-check
 own-checks:
@@ -71,7 +86,7 @@ picture: place
 	PICTURE_DB=$(FLOW_OUT)/place.odb PICTURE_BOXES=$(FLOW_OUT)/place.boxes openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log
 	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_OUT)/place.boxes -rd png=$(FLOW_OUT)/place.png
 
-final-picture: eco
+final-picture: close
 	PICTURE_DB=$(FLOW_OUT)/final.odb PICTURE_BOXES=$(FLOW_OUT)/final.boxes openroad -exit -no_init flow/picture.tcl > $(FLOW_OUT)/final_picture.log
 	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_OUT)/final.boxes -rd png=$(FLOW_OUT)/final.png
 

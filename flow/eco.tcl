@@ -29,11 +29,11 @@ if {$step eq "all"} {
     }
   }
   session design slow constraints/func.sdc $from eco_hold
-  session route slow constraints/func.sdc eco_hold final
-  session supplies slow constraints/func.sdc final final
+  session route slow constraints/func.sdc eco_hold eco_route
+  session supplies slow constraints/func.sdc eco_route eco_route
   foreach mode $report_modes {
     foreach corner {slow fast} {
-      session report $corner constraints/$mode.sdc final $report
+      session report $corner constraints/$mode.sdc eco_route $report
     }
   }
   puts "eco: [expr {[clock seconds] - $start}] s"

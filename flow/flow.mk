@@ -59,7 +59,7 @@ place: pdn
 
 # Stages after placement: clock tree, routing, fill and the GDS. Their timing is repaired and
 # reported at the slow and fast corners.
-.PHONY: cts test_hold route finish eco gds
+.PHONY: cts test_hold route finish eco close gds
 
 cts: place
 	$(call flow_stage,cts,flow/cts.tcl flow/clock_spine.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/place.hash,cts.odb,openroad -exit -no_init flow/cts.tcl)
@@ -76,10 +76,14 @@ route: test_hold
 finish: route
 	$(call flow_stage,finish,flow/finish.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(FLOW_OUT)/route.hash,finish.odb,openroad -exit -no_init flow/finish.tcl)
 
-# Repair on the finished database, one corner per session, and a new detailed route. It writes the
-# final database, DEF, netlist and extraction.
+# Repair on the finished database, one corner per session, and a new detailed route with the decap
 eco: finish
-	$(call flow_stage,eco,flow/eco.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(test_constraints) constraints/mbist.sdc $(FLOW_OUT)/finish.hash,final.odb,openroad -exit -no_init flow/eco.tcl)
+	$(call flow_stage,eco,flow/eco.tcl flow/corners.tcl flow/kit.tcl $(flow_constraints) $(test_constraints) constraints/mbist.sdc $(FLOW_OUT)/finish.hash,eco_route.odb,openroad -exit -no_init flow/eco.tcl)
 
-gds: eco
-	$(call flow_stage,gds,flow/gds.py flow/fill.py $(FLOW_OUT)/eco.hash,final.gds,klayout -zz -r flow/gds.py)
+# Timing and extraction after the last detailed route, with repair rounds until both meet. It
+# writes the final database, DEF, netlist and extraction.
+close: eco
+	$(call flow_stage,close,flow/close.tcl flow/junctions.tcl flow/spef_check.py flow/corners.tcl flow/kit.tcl $(flow_constraints) $(test_constraints) constraints/mbist.sdc $(FLOW_OUT)/eco.hash,final.odb,openroad -exit -no_init flow/close.tcl)
+
+gds: close
+	$(call flow_stage,gds,flow/gds.py flow/fill.py $(FLOW_OUT)/close.hash,final.gds,klayout -zz -r flow/gds.py)
