@@ -11,7 +11,7 @@ set script [info script]
 set step [expr {[info exists ::env(CLOSE_STEP)] ? $::env(CLOSE_STEP) : "all"}]
 set modes {func shift capture mbist}
 set rounds 3
-set hold_margin 0.05
+set hold_margin 0.08
 set setup_margin 0.05
 
 proc session {step corner mode from to {round 0}} {
@@ -309,14 +309,21 @@ switch $step {
     set block [ord::get_db_block]
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-    # Wires of the changed cells' nets out, and those nets routed again over the kept guides
+    # Wires of the changed cells' nets out, and those nets routed again over the kept guides.
+    # The clock trunks go too: routed on top of their own wires in a new session, 26 of the 84
+    # nets with the clock_trunk rule came out open in the first run of this stage (clk_dl lost
+    # 35 um of Metal5), while no other net did.
     set nets [changed_nets [changed_insts]]
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "nets of changed cells: [dict size $nets]"
-    if {[dict size $nets] > 0} {
+    set changed [dict size $nets]
+    if {$changed > 0} {
+      foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { dict set nets [$net getName] $net }
+      }
+      dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+      puts "nets of changed cells: $changed, with the clock trunks: [dict size $nets]"
       detailed_route -output_drc $out/close_drc.rpt -save_guide_updates -verbose 1
       foreach margin {20 20 20 20} {
         if {[check_antennas] == 0} break
