@@ -72,7 +72,7 @@ signoff-extra: gds
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/emgc_chip_extra.log; exit $$status
 
 # Targets that the sign-off command does not measure, on the final layout and netlist
-own_checks = scan-check mbist-check reset-x-check capture-check physical-check power-phases idle-check
+own_checks = scan-check mbist-race-check mbist-check reset-x-check capture-check physical-check power-phases idle-check
 own-checks:
 	@failed=""; \
 	for check in $(own_checks); do \

@@ -42,9 +42,12 @@ reset-x-check:
 	[ "$$(grep -c '^RESETX PASS$$' $(reset_x_out)/sim.log)" = 1 ]
 
 # Memory BIST through the JTAG port on the final netlist, in Verilator with the kit's cell and
-# SRAM models and our own pad cells. The second run sticks one bit of MBIST_FAULT at 1 and
-# expects BIST to flag that memory alone. MBIST_HIDDEN_FAULT sticks a bit in the first run,
-# which must then fail. Both runs expect IDCODE from the TAP.
+# SRAM models and our own pad cells. In zero delay Verilator lets a flop sample a value that
+# another flop wrote at the same edge, so the models are rewritten to make every flop, latch and
+# SRAM read its data inputs as they were before the time step (mbist_jtag.py). The second run
+# sticks one bit of MBIST_FAULT at 1 and expects BIST to flag that memory alone.
+# MBIST_HIDDEN_FAULT sticks a bit in the first run, which must then fail. Both runs expect
+# IDCODE from the TAP.
 # Verilator holds the scan pins that a netlist without scan stitching leaves unconnected at 0,
 # their functional value, so such a netlist runs too. The C++ is built at -O1, which halves the
 # build time of the default optimisation and runs nearly as fast.
@@ -59,13 +62,16 @@ mbist-check:
 	mkdir -p $(mbist_out)
 	rm -f $(mbist_out)/clean.log $(mbist_out)/fault.log
 	test -f $(FLOW_OUT)/final.v
-	python3 checks/mbist_jtag.py $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(mbist_out)/cells.v
+	python3 checks/mbist_jtag.py $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(mbist_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(mbist_out)/cells.v $(mbist_out)/sram_core.v
 	verilator --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --top-module mbist_jtag --Mdir $(mbist_out)/obj -o mbist_jtag \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
 	  $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v $(mbist_out)/cells.v \
 	  checks/mbist_jtag.v \
-	  $(mbist_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(mbist_out)/sram_core.v \
 	  $(mbist_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	  $(mbist_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v \
 	  $(FLOW_OUT)/final.v checks/mbist_jtag.sv > $(mbist_out)/build.log 2>&1 \
@@ -78,6 +84,44 @@ mbist-check:
 	grep '^MBIST' $(mbist_out)/fault.log || true
 	[ "$$(grep -c '^MBIST PASS$$' $(mbist_out)/clean.log)" = 1 ]
 	[ "$$(grep -c '^MBIST PASS$$' $(mbist_out)/fault.log)" = 1 ]
+
+# The same-edge race that mbist-check's model rewrite removes, on a small bench of kit cells
+# (checks/mbist_race_tb.sv). On the models as mbist_jtag.py --plain writes them, without sampled
+# inputs, the two samplers of one flop must disagree at least once. On the models that
+# mbist-check uses they must never disagree. Both runs must also make checks and toggle the
+# flop behind the clock gate, since Verilator would prune the gate otherwise.
+.PHONY: mbist-race-check
+
+mbist_race_out = $(VERIF_OUT)/mbist_race
+mbist_race_verdict = '^RACE checks [0-9]+ mismatches [0-9]+ gated_toggles [0-9]+$$'
+
+define mbist_race_run
+	mkdir -p $(mbist_race_out)/$(1)
+	rm -f $(mbist_race_out)/$(1)/sim.log $(mbist_race_out)/$(1)/obj/mbist_race
+	python3 checks/mbist_jtag.py $(2) $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(mbist_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(mbist_race_out)/$(1)/cells.v $(mbist_race_out)/$(1)/sram_core.v
+	verilator --binary --timing -j 3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module mbist_race_tb --Mdir $(mbist_race_out)/$(1)/obj -o mbist_race \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+	  $(mbist_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v $(mbist_race_out)/$(1)/cells.v \
+	  checks/mbist_race_tb.sv > $(mbist_race_out)/$(1)/build.log 2>&1 \
+	  || { tail -n 20 $(mbist_race_out)/$(1)/build.log; exit 1; }
+	timeout 60 $(mbist_race_out)/$(1)/obj/mbist_race > $(mbist_race_out)/$(1)/sim.log 2>&1 \
+	  || { tail -n 20 $(mbist_race_out)/$(1)/sim.log; exit 1; }
+	grep '^RACE' $(mbist_race_out)/$(1)/sim.log || true
+	[ "$$(grep -cE $(mbist_race_verdict) $(mbist_race_out)/$(1)/sim.log)" = 1 ]
+endef
+
+mbist-race-check:
+	$(call mbist_race_run,plain,--plain)
+	awk '/^RACE / && $$3 > 0 && $$5 > 0 && $$7 > 0 { found++ } END { exit found != 1 }' \
+	  $(mbist_race_out)/plain/sim.log
+	$(call mbist_race_run,sampled,)
+	awk '/^RACE / && $$3 > 0 && $$5 == 0 && $$7 > 0 { found++ } END { exit found != 1 }' \
+	  $(mbist_race_out)/sampled/sim.log
+	@echo "mbist-race-check: the plain models race and the sampled models do not"
 
 # Our SRAM models (tb/sram_models.v) against the kit's, in Icarus, on one stream of random
 # functional and BIST traffic, compared cycle by cycle. The kit's models are copied with their
