@@ -86,8 +86,10 @@ showed after its route (-0.147 ns in the flow). The ECO's hold step had left
 0.15 ns on the uplink outputs before the decap and the new detailed route.
 ``spare_46_low0`` ties the inputs of four unused spare gates low; the DEF
 routes it on Metal2 to all nine pins, and the routing check, which traces
-every wire, finds no open on it. Why the extraction leaves it partial was not
-found. Both are listed in ``signoff/pending``.
+every wire, finds no open on it. Both were listed in ``signoff/pending``. The
+cause of the partial extraction, a crowded wire junction that the extraction's
+wire ordering loses, was found later (run record *Revision 2.0 closure and
+sign-off run*).
 
 Crossings passed with the STATUS word as a listed ``other`` crossing, which
 sign-off takes on its reason and does not verify:
@@ -144,11 +146,11 @@ and DONE never rose in its zero-delay Verilator simulation. The same netlist,
 built again with one added ``$monitor`` line that prints ``mbist_done``,
 ``bist_busy``, ``map_reload`` and ``bist_active``, passed both runs (DONE 10,475
 and 10,690 core cycles after the request), and sign-off's gate-level runs of
-the bench, ``bist`` among them, passed on the same final netlist. So the miss
-is in the check's simulation, most likely an evaluation order of the clock
-tree's buffers in zero delay that a signal being observed changes, and not in
-the netlist. That is a reading, not a proof: the check stays as it is and its
-miss is listed as open.
+the bench, ``bist`` among them, passed on the same final netlist. We read that
+as an evaluation order of the clock tree's buffers, without showing it. The
+cause, shown later, is a race between flops in one time step of Verilator's
+scheduling of the kit's primitives (run record *Revision 2.0 closure and
+sign-off run*).
 
 Not checked
 -----------

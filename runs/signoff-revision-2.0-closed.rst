@@ -1,0 +1,186 @@
+Revision 2.0 closure and sign-off run
+=====================================
+
+The first layout of revision 2.0 (run record *Revision 2.0 layout and sign-off
+run*) missed output hold on ``ul_data_o[3]``, left ``spare_46_low0`` partly
+extracted, failed ``make mbist-check`` and had no density or extra DRC result.
+We added a closure stage after the ECO, mended the wire junctions that the
+extraction lost and the race in the BIST check's simulation, and ran the
+sign-off, the extra DRC decks, the own checks and ``make handoff`` on the new
+layout. The RTL and every stage up to the ECO are unchanged.
+
+How it ran
+----------
+
+1. ``make gds FLOW_THREADS=8`` in the working checkout, on the build folder of
+   the first layout. Every stage up to ``eco`` was unchanged by content and
+   was not run again; the ECO's database was renamed ``eco_route`` to match
+   the new ``flow/eco.tcl``, whose only change is that name. ``close`` took
+   2,660 s and ``gds`` 369 s.
+2. ``make handoff-views`` and ``make views``, committed in ``views/``.
+3. From 13:12 UTC, side by side: ``signoff run signoff/emgc_chip.toml --record
+   -j 8``, ``make signoff-extra`` (the extra decks, six jobs), ``make -j 2
+   handoff`` and ``make own-checks``.
+4. The first sign-off run failed ``parasitics`` and ``slack`` on one item each,
+   ``nothing fails under the pending row ...: remove the row``, with every
+   other item of both checks passed. We stopped it, emptied
+   ``signoff/pending`` and started it again at 13:55 with nine jobs.
+5. That run was killed by the kernel at 14:53 for want of memory (its own
+   process held 15.3 GB, the extra decks 23 GB beside it). A watch on free
+   memory had already stopped ``make handoff`` at 14:30. We added a 24 GB swap
+   file to the machine, outside the repository, and started the sign-off once
+   more at 14:59 with eight jobs, and ``make -j 2 handoff`` at 15:00. The
+   extra decks ran on throughout.
+
+The close stage
+---------------
+
+``flow/close.tcl`` rewrites the crowded wire junctions, extracts, times every
+mode at both corners in separate sessions, and repairs each mode and corner
+that misses on the extracted routes. It then routes the changed nets and the
+clock trunks again, rewrites the junctions once more and starts the next
+round. It stops on a round with no miss and no partly extracted net, and fails
+after three rounds. Its summary:
+
+.. code-block:: text
+
+   round 0 on close_start: 6 misses (func slow setup, func fast hold, shift fast hold,
+     capture fast hold, mbist slow setup, mbist fast hold), 0 partly extracted nets ()
+   round 1 on close_0_route: 0 misses (), 0 partly extracted nets ()
+
+============  ==============  ===============  ==============
+mode          corner          round 0 (ns)     round 1 (ns)
+============  ==============  ===============  ==============
+func          slow, setup     -0.138           +0.048
+func          fast, hold      -0.147           +0.091
+shift         fast, hold      -0.016           +0.091
+capture       fast, hold      -0.016           +0.091
+mbist         slow, setup     -0.138           +0.048
+mbist         fast, hold      -0.147           +0.091
+============  ==============  ===============  ==============
+
+Round 0 is the ECO's database, so the stage's gate failed on it as it should.
+The repair added six hold buffers and three delay cells ahead of the pads of
+``ul_data_o``, all ``sg13g2_dlygate4sd3_1``, and sized ``fanout6559`` up to
+``sg13g2_buf_2``. The new cells displaced 14 decap cells. The route step
+stripped 20 changed nets and the 84 clock trunks and routed them in 2,126 s
+(router markers 833, 118, 118, 1 and 0 over its iterations), with no antenna
+net left.
+
+The first run of the stage routed only the changed nets, over the old wires.
+Its round 1 found 26 nets extracted in pieces, and every one of them was a
+clock trunk (26 of the 84 nets with the ``clock_trunk`` rule). ``clk_dl``, for
+instance, had been moved around a new via on Metal5 and had lost its last 35 um
+to the ``Via4`` at x = 1345.4 um. No other net was damaged, and no guide but
+those of the changed nets had changed. This is the router's fault already seen
+in the B1 ECO (design review E1). The route step now strips the trunks too, and
+the router lays them again from their guides. The extraction check caught
+this open on real data, which the routing check of the first layout would
+only have seen after the GDS was made.
+
+Partly extracted net
+--------------------
+
+The detailed router writes every segment of a net as a path of its own.
+``extract_parasitics`` first rebuilds each net's tree from the shapes
+(``odb::orderWires``) and joins touching ends with zero-length shorts. At
+(556.32, 1332.24) um on Metal2, five shape ends of ``spare_46_low0`` meet:
+two paths that share the point because they were written one after the other,
+two more paths and the ``Via1`` of ``spare_46_1/A``. There, the ordering's
+re-assignment of shorts left the end of the 15 um path up to ``spare_46_3`` with
+none. The far NOR pair then came out as an island (nodes ``:54`` and ``:63``).
+
+``flow/junctions.tcl`` rewrites each wire that has a point where four or more
+shape ends meet, so that each end keeps one section. The shapes stay exactly
+as they were. On the ECO's database it rewrote 82 of 51,876 nets (4 segments
+split, 4 paths cut, 90 paths moved) in 17 to 27 s. The extraction then gave
+every net the same total capacitance and the same resistors as before, and
+joined ``spare_46_low0`` whole. The check ``flow/spef_check.py`` lists every net
+whose pins lie in more than one resistor network:
+
+.. code-block:: text
+
+   finish.spef (first layout):      1 net ... of 50980   spare_46_low0   (exit 1)
+   eco_route.spef (first layout):   1 net ... of 51876   spare_46_low0   (exit 1)
+   after the rewrite:               0 nets ... of 51876                  (exit 0)
+
+A merged-shape comparison in KLayout found no net whose geometry had changed.
+Splitting every T-junction instead, as a first try did, rewrote 12,010 nets,
+changed 72 nets' capacitance by up to 2.35% and left ``spare_46_low0`` broken.
+
+The BIST check's race
+---------------------
+
+``make mbist-check`` had failed on the first layout with DONE never read. The
+netlist is not at fault. Verilator 5.046 turns the kit's sequential
+primitives into blocking assignments and evaluates the flops that feed a
+clock-gate enable in its earlier ``act`` region. ``reload_q`` and ``busy_q`` of
+the BIST controller feed the electrode map's gate enable, which is new in
+revision 2.0, while ``done_q`` is evaluated later. Watchpoints on the built
+model at the edge where BUSY falls:
+
+.. code-block:: text
+
+   t=123183441 ps  reload_q=1 idle=1 busy_q=1 done_q=0 | busy.D=0 done.D=1   (before the edge)
+   t=123193207 ps  reload_q=0 ...                                            (act: reload_q 1->0)
+   t=123193207 ps  reload_q=0 idle=1 busy_q=0 done_q=0 | busy.D=0 done.D=1   (act: busy_q from the old D)
+   t=123193207 ps  reload_q=0 idle=1 busy_q=0 done_q=0 | busy.D=0 done.D=0   (done.D from the new reload_q)
+
+The same netlist passed clean and with the stuck bit in Icarus, with cell
+models that have a clock-to-output delay. The ``$monitor`` line of the first
+run had only changed Verilator's ordering. ``checks/mbist_jtag.py`` now makes
+every flop, latch and clock-gate primitive, and the SRAM core, read its data
+inputs as they were before the time step (``$sampled``). It leaves the clocks
+alone. ``make mbist-race-check`` shows the race on a two-flop bench of kit cells:
+the old models disagree in 99 of 100 checks and the new ones in none.
+
+Sign-off
+--------
+
+Not finished when this was written.
+
+DRC
+---
+
+Not finished when this was written.
+
+Own checks
+----------
+
+``make own-checks`` on the final database and netlist, and ``make
+mbist-race-check`` after it:
+
+.. code-block:: text
+
+   SCAN PASS
+   RACE checks 100 mismatches 99 gated_toggles 99     (models as before the mend)
+   RACE checks 100 mismatches 0 gated_toggles 99      (models of mbist-check)
+   MBIST PASS                                         (clean: DONE 10,475 and 10,690 cycles after the requests)
+   MBIST PASS                                         (stuck bit 5 of word 341 in u_t2: result 0023, u_t2 flagged)
+   RESETX PASS
+   PASS capture-check slow: setup 7.267 ns, hold 0.272 ns
+   PASS capture-check fast: setup 8.802 ns, hold 0.106 ns
+   PASS utilization-check: utilization 52.23% (target 52% +- 0.5), die aspect 1.000 (limit 1.2), decap 206126 cells 2572389 um2
+   PASS insertion-check: clock insertion delay from clk_i 2.750 ns, clk_core via u_gate_xbar at u_bank2b/rdata_q[20]$_DFF_P_/CLK, slow corner (limit 3.5 ns)
+   PASS spares-check: spare cells 2.52% of cell area (at least 2%), farthest flop g_lane[2].u_lane/u_coder/byte_o[1]$_DFFE_PP_ at 189.8 um from a group centre (at most 200 um)
+   PASS tm2-check: 0 TopMetal2 pairs closer than 5 um beside a line wider than 5 um over more than 50 um, in final.gds
+   PASS power window total 77.119 mW, peak phase phase_coding 77.119 mW
+   idle stdcell 3.645 mW, full load stdcell 30.519 mW, ratio 11.94%
+   PASS idle ratio 11.94% within 15%
+
+``make mbist-check MBIST_HIDDEN_FAULT=u_t2`` on the same netlist failed, as it
+must: its clean run read result 0023 where 0001 was expected. Against the
+first layout, capture hold at the fast corner rose from +0.002 to +0.106 ns
+and the insertion delay from 2.743 to 2.750 ns; the power figures are the same
+to 1 uW.
+
+Timing-annotated simulations
+----------------------------
+
+Not finished when this was written.
+
+Not checked
+-----------
+
+- The sign-off run, the extra decks and the annotated simulations had not
+  finished when this was written.

@@ -16,12 +16,16 @@ Routed chip of revision 2.0 (`make final-picture` on the final database of
 the sign-off run): pads grey, SRAMs blue, standard cells yellow, spare-cell
 groups green.
 
-**Revision 2.0 is not signed off.** Its layout was built once from an empty
-build folder (`make gds` at eight threads), and `signoff run
-signoff/emgc_chip.toml --record -j 12` on it had, when this was written, failed two checks and passed every other check that had finished, LVS among them. Of DRC, the main back-end, front-end and well decks had ended with no marker and the density deck was still running. The failures are an output hold miss of 0.123 ns on `ul_data_o[3]` at the fast corner and one spare-cell tie net with partial parasitics, both listed in `signoff/pending`. The run record
-is [runs/signoff-revision-2.0.rst](runs/signoff-revision-2.0.rst). Releases
-1.0 and B1, whose layouts are signed off, stand at commit 4a6b804 (tag
-release-1.2).
+**Revision 2.0 is not signed off yet.** Its layout was closed by a new
+stage after the ECO (`make gds`), and `signoff run signoff/emgc_chip.toml
+--record -j 8` on it, started at 14:59 UTC, had passed every check that had
+ended when this was written, slack and parasitics among them. Its LVS, DRC,
+IR, routing, mutants and rtl checks were still running, as were the extra
+DRC decks (`make signoff-extra`) and the timing-annotated simulations. The
+run record is *Revision 2.0 closure and sign-off run*
+([runs/signoff-revision-2.0-closed.rst](runs/signoff-revision-2.0-closed.rst)).
+Releases 1.0 and B1, whose layouts are signed off, stand at commit 4a6b804
+(tag release-1.2).
 
 ## Revisions
 
@@ -29,7 +33,7 @@ release-1.2).
 |---|---|---|---|---|---|
 | 1.0 | 0x1E3C0001 | all | invalid, sets BAD_COMMAND | commit 4a6b804 (tag release-1.2) | SIGNOFF PASS, release bars, run record *Release 1.2 sign-off run* |
 | B1 | 0x2E3C0001 | Metal1 to Metal5, Via1 to Via4 of 1.0 (spare-cell ECO) | no-operation | commit 4a6b804 (tag release-1.2) | SIGNOFF PASS, release bars, same run |
-| 2.0 | 0x3E3C0001 | all (new layout) | no-operation | this tree | not signed off: two sign-off misses (output hold, parasitics of one net), run record *Revision 2.0 layout and sign-off run* |
+| 2.0 | 0x3E3C0001 | all (new layout) | no-operation | this tree | not yet: sign-off run of the closed layout in progress, run record *Revision 2.0 closure and sign-off run* |
 
 Revision 2.0 is the product. It keeps B1's behaviour at the pins and
 differs from 1.0 and B1 in these points:
@@ -55,9 +59,11 @@ README gives the commands (`make b1-gds`, `make b1-bench`,
 
 ## Targets and results
 
-Figures come from the sign-off run of revision 2.0 (run record *Revision 2.0
-sign-off run*) unless a row says otherwise; the runs are listed in
-[runs/runs.rst](runs/runs.rst).
+Figures come from the sign-off run of the closed revision 2.0 layout (run
+record *Revision 2.0 closure and sign-off run*,
+[runs/signoff-revision-2.0-closed.rst](runs/signoff-revision-2.0-closed.rst))
+and the own checks beside it, unless a row says otherwise; the runs are
+listed in [runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -65,28 +71,30 @@ sign-off run*) unless a row says otherwise; the runs are listed in
 | bench on the RTL | every run passes | 16 of 16 items, eleven runs | sign-off `bench` |
 | mutants | 26 of 30, 14 of 20 in control | pass (2 of 2 items); survivors 20 and 26 | sign-off `mutants` |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off `coverage` |
-| setup, every mode and corner | no negative slack | met, every mode and corner (sign-off `slack`: 58 of 60 items, the two misses are the hold row below) | sign-off `slack` |
-| hold, every mode and corner | no negative slack | **missed**: output hold of `ul_data_o[3]` -0.123 ns in func and mbist mode at the fast corner (1 of 11 output endpoints); every other hold check met | sign-off `slack` |
+| setup, every mode and corner | no negative slack | met, worst +0.357 ns (func and mbist, slow corner, `u_spatial_north/low_s_q[20]`) | sign-off `slack` |
+| hold, every mode and corner | no negative slack | met, worst +0.112 ns (fast corner, `u_bank3a/u_sram/A_BIST_ADDR[4]`); output hold of `ul_data_o[3]` +0.117 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (28 of 28 items) | sign-off `electrical` |
 | antenna | none over the ratio | none | sign-off `antenna` |
-| parasitics | every loaded net extracted | **missed**: `spare_46_low0`, the tie net of one spare-cell group, has partial parasitics at all three corners (1 of 51,876 nets) | sign-off `parasitics` |
+| parasitics | every loaded net extracted | met, every loaded net at all three corners (3 of 3 items) | sign-off `parasitics` |
 | clock tree, gate-level simulation, equivalence, crossings, structure, placement, supply pins | pass | pass | sign-off |
-| routing | no marker, no open or short | pass, 6 of 6 items | sign-off `routing` |
-| static IR drop | at most 1.6% at the workload's peak window | 0.35% on VSS (4.24 mV), 0.30% on VDD (3.60 mV) | sign-off `ir` |
+| routing | no marker, no open or short | running when this was written | sign-off `routing` |
+| static IR drop | at most 1.6% at the workload's peak window | running when this was written | sign-off `ir` |
 | power | the busiest phase | coding phase, 77.1 mW in all (standard cells 41.8 mW, SRAMs 21.0 mW, pads 14.3 mW) | `make power-phases` |
 | core utilization | 52% | 52.23% | `make utilization-check` |
 | die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check` |
-| decap | in the final GDS | 206,140 cells (197,764 `sg13g2_decap_8`, 8,376 `sg13g2_decap_4`), 2.57 mm2 | `make utilization-check` |
-| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.743 ns (crossbar branch) | `make insertion-check` |
+| decap | in the final GDS | 206,126 cells (197,753 `sg13g2_decap_8`, 8,373 `sg13g2_decap_4`), 2.57 mm2 | `make utilization-check` |
+| clock insertion delay | at most 3.5 ns from the pad, slow corner | 2.750 ns (crossbar branch) | `make insertion-check` |
 | idle power | standard cells at most 15% of full load, the average over a whole steady-state block | 11.94% (3.645 of 30.519 mW; 8.72% of the coding phase's 41.81 mW) | `make idle-check` |
 | spare cells | 2% of cell area, every flop within 200 um | 2.52%, farthest flop 189.8 um | `make spares-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | no pair | `make tm2-check` |
 | scan shift, four-state reset | pass | pass | `make scan-check reset-x-check` |
-| MBIST through JTAG | pass | **failed** in the check's zero-delay simulation: DONE never read; the same netlist passed with one `$monitor` added, and sign-off's gate-level `bist` runs passed | `make mbist-check` |
-| scan capture timing | no negative slack | met, fast hold +0.002 ns | `make capture-check` |
-| RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (54 of 20,320 compare points rest on 20,000 random cycles, not a proof) | sign-off `rtl` |
-| LVS | clean | clean, 24 of 24 items, decap included | sign-off `lvs` |
-| DRC | clean | no marker in the main back-end, front-end and well decks (their report files, read while the run went on); the density deck had not finished when this was written | sign-off `drc` |
+| MBIST through JTAG | pass | pass, clean (DONE 10,475 and 10,690 core cycles after the requests) and with a stuck bit in `u_t2`, which BIST flags alone | `make mbist-check` |
+| scan capture timing | no negative slack | met, fast hold +0.106 ns, slow hold +0.272 ns | `make capture-check` |
+| timing-annotated scan and BIST simulations | pass at the slow and fast corners | running when this was written | `make handoff` |
+| RTL against the final netlist (`rtl`) | pass | running when this was written | sign-off `rtl` |
+| LVS | clean | running when this was written | sign-off `lvs` |
+| DRC | clean | running when this was written | sign-off `drc` |
+| DRC, the kit's extra decks | clean | running when this was written; extra decks 1, 2 and 4 (latch-up) had ended with no marker | `make signoff-extra` |
 
 ## Using the repository
 
@@ -98,13 +106,14 @@ kit is read from `$PDK_ROOT` and the flow platform's RC tables from
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model round trip, generated files current, bench, coverage and mutants on the RTL, four-state reset simulation, synthesis through placement, `signoff --early` on the placed database, floorplan and scan check |
+| `make test` | the CI test: model round trip, generated files current, the flow's extraction check on its two hand-written cases, bench, coverage and mutants on the RTL, four-state reset simulation, synthesis through placement, `signoff --early` on the placed database, floorplan and scan check |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, macros, grid and placement |
-| `make gds` | every stage to the filled GDS: clock spine and tree, hold repair by mode at the fast corner, routing, fill, the ECO stage with decap and its new detailed route |
+| `make gds` | every stage to the filled GDS: clock spine and tree, hold repair by mode at the fast corner, routing, fill, the ECO stage with decap and its new detailed route, and the close stage, which times every mode at both corners on the extracted routes and repairs and routes again until timing and extraction meet |
 | `make signoff` | every stage to the GDS and the hand-off views, then the sign-off (`signoff/emgc_chip.toml`, ten jobs), and beside it the own checks followed by `make handoff`. It needs the whole machine: nothing else may run beside it.  `SIGNOFF_ARGS=--record` renews the rows of `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that file |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode), per-corner SPEF and SDF (slow from maximum RC, typical, fast from minimum RC), the zero-delay scan and BIST simulations, and the timing-annotated scan and BIST simulations at the slow and fast corners; `make views` copies the LEF and Liberty files into `views/` |
 | `make timed-shift-fault`, `make timed-capture-fault`, `make timed-mbist-demo` | the annotated simulations on a bad input, each of which must fail: a fast SDF with one leaf clock buffer late, a capture reference with one bit changed, a stuck bit that the BIST does not report |
+| `make signoff-extra` | the kit's extra DRC decks on the final GDS (`signoff/emgc_chip_extra.toml`), which the main sign-off configuration leaves out; over four hours |
 | `make own-checks` | the project's own checks below, each run even if another fails |
 | `make vectors` | regenerates `rtl/lane_tables.sv` and `tests/cases/*.exp.hex` from the model |
 | `make picture`, `make final-picture` | the layout picture of the placed or the final database |
@@ -121,7 +130,8 @@ records).
 | target | what it checks |
 |---|---|
 | `scan-check` | shifts two patterns through all eight chains of the final netlist (Verilator, zero delay) |
-| `mbist-check` | runs the memory BIST through JTAG on the final netlist, clean and with a stuck bit in one SRAM |
+| `mbist-race-check` | shows on a two-flop bench of kit cells that Verilator's zero-delay scheduling races with the kit's models as they stand, and does not with the models that `mbist-check` writes |
+| `mbist-check` | runs the memory BIST through JTAG on the final netlist, clean and with a stuck bit in one SRAM, with cell models whose flops, latches and SRAMs read their inputs as they were before the time step |
 | `reset-x-check` | four-state RTL simulation in Icarus: no control output or control register is X after the resets |
 | `capture-check` | scan capture mode (design review S2) at the slow and fast corners on the final layout |
 | `utilization-check` | core utilization 52% +- 0.5, die aspect within 1.2, and decap in the final database (count and area) |
@@ -134,7 +144,11 @@ records).
 Their limits, as far as they know them, are these: the scan and MBIST
 simulations have no delays, so they prove connections and order but not
 timing (the annotated simulations of `make handoff` add the delays, see the
-integration notes, *Hand-off views*); the MBIST run is two-state; the four-state run is mostly idle and does
+integration notes, *Hand-off views*); the MBIST run is two-state, and its
+models let an open latch pass a new input only from the next time step, which
+holds here because every latch opens on a falling edge and takes its input
+from rising-edge flops or static pins; `mbist-race-check` shows the race only
+as long as Verilator schedules the enable flop early; the four-state run is mostly idle and does
 not check data registers without a reset; the power figures take a duty cycle
 of 0.5 on every net but the SRAM enables; the insertion check judges rising
 edges only; TopMetal2 fill is not part of the spacing check.
@@ -167,23 +181,20 @@ builds. Commit 4a6b804 (tag release-1.2) holds them, with their README.
 
 ## Open
 
-- The two sign-off misses above, which stand in `signoff/pending`. The output
-  hold of `ul_data_o[3]` was lost in the ECO's last detailed route, which runs
-  after its timing repair and now has the decap in place; it needs a delay
-  cell ahead of the pad, made by ECO on the routed database, which was not
-  run. The net `spare_46_low0` is routed to all nine pins and sign-off's routing
-  check finds no open on it; the cause of its partial extraction was not found.
-- `make mbist-check` fails on the final netlist (above), and stays in as a
-  listed miss.
-- Decap slows the router: the ECO's route step took 2 h 54 min, where the
-  whole ECO stage took 33 min in release 1.2, because every detailed route,
-  one for each antenna round, now reads 206,140 more cells.
-- The timing-annotated scan and BIST simulations of `make handoff`, and the
-  kit's extra DRC decks, were not run on this layout.
+- The sign-off run, the extra DRC decks and the timing-annotated simulations
+  of the closed layout had not finished when this was written.
+- Decap slows the router: every detailed route reads the 206,126 decap cells,
+  so the ECO's route step takes 2 h 54 min and the close stage's route 35 min.
 - Mutant 20 (the status link's request flop without its TAP reset) and the
   lane gate's test enable survive the bench; the four-state reset check sees
   the first and `make idle-check` the second ([tb/README.rst](tb/README.rst)).
 - The integration notes give clock, budget and power figures measured on
   release 1.0's layout, as their first section says.
-- Every row of `signoff/pending` and the items that the run records list as
-  not checked. The bench's known limits are in [tb/README.rst](tb/README.rst).
+- The router breaks clock trunks that it routes over in a new session (26 of
+  84 in the first close run), so the close stage routes every trunk again
+  with the changed nets; the routes of the trunks therefore differ from the
+  ECO's. The wire-junction rewrite acts only where four or more shape ends
+  meet at a point's centre line, a threshold read from the extraction's
+  source; the extraction check of the close stage stands behind it.
+- The items that the run records list as not checked. The bench's known
+  limits are in [tb/README.rst](tb/README.rst).
