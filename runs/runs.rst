@@ -31,6 +31,8 @@ release        all         +0.154     0          +0.081     0         0 (+)  0.8
 1.2, B1        all         +0.154     0          +0.081     0         0      0.812        ``signoff-release-1.2.rst``
 2.0 eco        eco         -0.138     -0.372     -0.147     0         0      --           ``signoff-revision-2.0.rst``
 2.0            all         met        0          -0.123     0         --     --           ``signoff-revision-2.0.rst``
+2.0 close      close       +0.048     0          +0.091     0         0      --           ``signoff-revision-2.0-closed.rst``
+2.0 closed     all         +0.357     0          +0.112     0         0 (+)  --           ``signoff-revision-2.0-closed.rst``
 =============  ==========  =========  =========  =========  ========  =====  ===========  =====================================
 
 Placement timing is with ideal clocks. The tree, route and finish rows are
@@ -62,6 +64,11 @@ The 2.0 rows are revision 2.0's layout with decap, built once from an empty
 build folder: the ECO's own report after its last route (flow timing), and
 the sign-off run, whose only hold miss is the output hold of ``ul_data_o[3]``
 at the fast corner.
+
+The 2.0 close row is the close stage's last round (flow timing, one corner a
+session, after its route), and the 2.0 closed row the sign-off run of that
+layout (SIGNOFF PASS), whose extra decks ran in a run of their own on the same
+GDS with no marker.
 
 Records of analyses and simulations without a row above: *Flow timing against
 sign-off at the slow corner* (``timing-pessimism.rst``), *Power by class and by

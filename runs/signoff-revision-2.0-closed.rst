@@ -137,12 +137,61 @@ the old models disagree in 99 of 100 checks and the new ones in none.
 Sign-off
 --------
 
-Not finished when this was written.
+The verdict of ``signoff run signoff/emgc_chip.toml --record -j 8`` (14:59 to
+16:41 UTC):
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, design, size, structure, bench, equiv, crossings,
+         coverage, antenna, placement, grid, parasitics, electrical,
+         constrained, clocks, exceptions, sdc, slack, corners, macros, power,
+         gatesim, ir, rtl, mutants, routing, lvs, drc, goals
+   PASS  parasitics   3 of 3 items passed, 1717 s
+   PASS  slack        60 of 60 items passed, 2423 s
+   PASS  lvs          24 of 24 items passed, 5425 s
+   PASS  drc          3 of 3 items passed, 6123 s
+   SIGNOFF PASS emgc_chip: 30 passed; not applicable: frozen, levels, faults, record
+
+========================  ====================  ====================
+figure                    first layout          closed layout
+========================  ====================  ====================
+worst setup (slow)        met                   +0.357 ns
+worst hold (fast)         -0.123 ns             +0.112 ns
+output hold ul_data_o[3]  -0.123 ns             +0.117 ns
+partly extracted nets     1 (spare_46_low0)     0
+IR drop VSS, VDD          0.35%, 0.30%          0.35%, 0.30%
+rtl random points         54 of 20,320          48 of 20,311
+========================  ====================  ====================
+
+The worst setup path is ``u_spatial_north/low_s_q[20]`` in func and mbist
+mode; the worst hold is ``u_bank3a/u_sram/A_BIST_ADDR[4]`` at the fast corner,
+in every mode. The flow's own figures after the close stage (+0.048 ns setup,
++0.091 ns hold) are the more pessimistic, as before. Mutants kept survivors
+20 and 26, with the bars met. ``runs/signoff.csv`` holds the run's figures.
 
 DRC
 ---
 
-Not finished when this was written.
+The main run's back-end, front-end, well and density decks ended with no
+marker (``drc``, 3 of 3 items). The density deck took 74 min in the extra run
+and about 60 min in the main run.
+
+``make signoff-extra`` (``signoff/emgc_chip_extra.toml``, six jobs, from 13:12
+UTC) ran the kit's six extra decks on the same GDS, beside its own copy of the
+main and density decks:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11940 s
+
+   deck                            time       markers
+   extra 0 (maximal, pads)         2 h 55 min  0
+   extra 1                         27 min      0
+   extra 2                         53 min      0
+   extra 3                         39 min      0
+   extra 4 (latch-up)              58 min      0
+   extra 5                         36 min      0
+   back, front, wells, density     --          0
 
 Own checks
 ----------
@@ -177,10 +226,49 @@ to 1 uW.
 Timing-annotated simulations
 ----------------------------
 
-Not finished when this was written.
+``make -j 2 handoff TIMED_MBIST_JOBS=2`` from 15:00 ran the annotated scan
+runs at both corners and the BIST runs at the fast corner. The BIST runs at
+the slow corner ran beside it from 15:51, with the runner command that
+``checks/timed_mbist.mk`` gives and a scratch build folder, since the make
+stopped once the fast runs had failed (below).
+
+======  ===========================  ==============  ============  ===========  ======
+corner  run                          clock arrival   result        time (min)   peak
+                                     sim - timer                                (GB)
+======  ===========================  ==============  ============  ===========  ======
+slow    scan: shift and capture      -0.2 to +2.8    pass, 0 of    87           0.54
+                                     ps (13 pins)    25,017 bits
+fast    scan: shift and capture      -1.3 to +2.6    pass, 0 of    86           0.54
+                                     ps (13 pins)    25,017 bits
+fast    BIST, clean                  --              0x0001        69           0.54
+fast    BIST, stuck bit in u_t2      --              0x0023        70           0.54
+slow    BIST, clean                  --              running       --           --
+slow    BIST, stuck bit in u_t2      --              running       --           --
+======  ===========================  ==============  ============  ===========  ======
+
+Every run read IDCODE 0x3E3C0001, placed 46,335 cell instances with IOPATH
+delays and 122,021 of the 122,067 interconnects. The BIST runs reached DONE
+10,475 core cycles after the request, as in the zero-delay check, and TDO
+changed at most 2.992 ns after the TCK edge at the fast corner. The runner then
+failed every run on two problems of its SDF check:
+
+.. code-block:: text
+
+   no CELL entry: 8373 sg13g2_decap_4 instances (e.g. decap_0_4)
+   no CELL entry: 197753 sg13g2_decap_8 instances (e.g. decap_0_8)
+
+Its allow list named the fill cells but not the decap, which has supply pins
+only and no arc. The list now names it. That changes no simulation, but the
+runs were not repeated with it, so none has the runner's own TIMED PASS.
+
 
 Not checked
 -----------
 
-- The sign-off run, the extra decks and the annotated simulations had not
-  finished when this was written.
+- The annotated simulations were not repeated with the corrected allow list
+  (above).
+- The stricter antenna deck of the flow notes was not run on this GDS;
+  sign-off's antenna check passed.
+- The two annotated BIST runs at the slow corner had not finished when
+  this was written.
+

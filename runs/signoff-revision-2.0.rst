@@ -124,15 +124,15 @@ Own checks
 
 Power by window, from ``make power-phases``:
 
-==============  =======  =========  ======  =====  ========
-window          from us  span (us)  cells   SRAMs  total
-==============  =======  =========  ======  =====  ========
+==============  =======  =========  ======  ======  ========
+window          from us  span (us)  cells   SRAMs   total
+==============  =======  =========  ======  ======  ========
 load (block 1)  1,781.3  800.0      30.519  14.373  55.615
 spatial         1,781.3  95.5       31.497  20.313  59.166
 coding          1,876.8  387.3      41.810  20.993  77.120
-fill            2,264.1  317.2      16.442   6.029  29.822
-idle            4,572.5  20.0        3.645   0.009  11.002
-==============  =======  =========  ======  =====  ========
+fill            2,264.1  317.2      16.442   6.029   29.822
+idle            4,572.5  20.0        3.645   0.009   11.002
+==============  =======  =========  ======  ======  ========
 
 Figures are in mW, the totals with the pads. Full load is the load window,
 the whole of block 1 from its swap to the next. Against it the idle

@@ -16,13 +16,15 @@ Routed chip of revision 2.0 (`make final-picture` on the final database of
 the sign-off run): pads grey, SRAMs blue, standard cells yellow, spare-cell
 groups green.
 
-**Revision 2.0 is not signed off yet.** Its layout was closed by a new
-stage after the ECO (`make gds`), and `signoff run signoff/emgc_chip.toml
---record -j 8` on it, started at 14:59 UTC, had passed every check that had
-ended when this was written, slack and parasitics among them. Its LVS, DRC,
-IR, routing, mutants and rtl checks were still running, as were the extra
-DRC decks (`make signoff-extra`) and the timing-annotated simulations. The
-run record is *Revision 2.0 closure and sign-off run*
+**Revision 2.0 is signed off.** Its layout was closed by a new stage after
+the ECO (`make gds` at eight threads), and `signoff run
+signoff/emgc_chip.toml --record -j 8` on it ended with SIGNOFF PASS, every
+check passed and `signoff/pending` empty. The kit's extra DRC decks ran on the
+same GDS in a run of their own (`make signoff-extra`): no marker in any of its six decks, latch-up and the maximal front-end and pad deck among them. The
+timing-annotated scan and BIST simulations reached their bench verdicts at
+both corners, except two BIST runs at the slow corner that were still running, and the runner failed each on the decap cells that its allow
+list did not yet name (see *Open*). The run record is *Revision 2.0 closure
+and sign-off run*
 ([runs/signoff-revision-2.0-closed.rst](runs/signoff-revision-2.0-closed.rst)).
 Releases 1.0 and B1, whose layouts are signed off, stand at commit 4a6b804
 (tag release-1.2).
@@ -33,7 +35,7 @@ Releases 1.0 and B1, whose layouts are signed off, stand at commit 4a6b804
 |---|---|---|---|---|---|
 | 1.0 | 0x1E3C0001 | all | invalid, sets BAD_COMMAND | commit 4a6b804 (tag release-1.2) | SIGNOFF PASS, release bars, run record *Release 1.2 sign-off run* |
 | B1 | 0x2E3C0001 | Metal1 to Metal5, Via1 to Via4 of 1.0 (spare-cell ECO) | no-operation | commit 4a6b804 (tag release-1.2) | SIGNOFF PASS, release bars, same run |
-| 2.0 | 0x3E3C0001 | all (new layout) | no-operation | this tree | not yet: sign-off run of the closed layout in progress, run record *Revision 2.0 closure and sign-off run* |
+| 2.0 | 0x3E3C0001 | all (new layout) | no-operation | this tree | SIGNOFF PASS, run record *Revision 2.0 closure and sign-off run* |
 
 Revision 2.0 is the product. It keeps B1's behaviour at the pins and
 differs from 1.0 and B1 in these points:
@@ -71,14 +73,14 @@ listed in [runs/runs.rst](runs/runs.rst).
 | bench on the RTL | every run passes | 16 of 16 items, eleven runs | sign-off `bench` |
 | mutants | 26 of 30, 14 of 20 in control | pass (2 of 2 items); survivors 20 and 26 | sign-off `mutants` |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off `coverage` |
-| setup, every mode and corner | no negative slack | met, worst +0.357 ns (func and mbist, slow corner, `u_spatial_north/low_s_q[20]`) | sign-off `slack` |
+| setup, every mode and corner | no negative slack | met, worst +0.357 ns (func and mbist, slow corner, `u_spatial_north/low_s_q[20]`); 60 of 60 items | sign-off `slack` |
 | hold, every mode and corner | no negative slack | met, worst +0.112 ns (fast corner, `u_bank3a/u_sram/A_BIST_ADDR[4]`); output hold of `ul_data_o[3]` +0.117 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (28 of 28 items) | sign-off `electrical` |
 | antenna | none over the ratio | none | sign-off `antenna` |
-| parasitics | every loaded net extracted | met, every loaded net at all three corners (3 of 3 items) | sign-off `parasitics` |
+| parasitics | every loaded net extracted | met, every loaded net extracted whole at all three corners (3 of 3 items) | sign-off `parasitics` |
 | clock tree, gate-level simulation, equivalence, crossings, structure, placement, supply pins | pass | pass | sign-off |
-| routing | no marker, no open or short | running when this was written | sign-off `routing` |
-| static IR drop | at most 1.6% at the workload's peak window | running when this was written | sign-off `ir` |
+| routing | no marker, no open or short | pass, 6 of 6 items | sign-off `routing` |
+| static IR drop | at most 1.6% at the workload's peak window | 0.35% on VSS (4.24 mV), 0.30% on VDD (3.60 mV) | sign-off `ir` |
 | power | the busiest phase | coding phase, 77.1 mW in all (standard cells 41.8 mW, SRAMs 21.0 mW, pads 14.3 mW) | `make power-phases` |
 | core utilization | 52% | 52.23% | `make utilization-check` |
 | die aspect | within 1.2 | 1.00, die 3420.9 um square | `make utilization-check` |
@@ -90,11 +92,11 @@ listed in [runs/runs.rst](runs/runs.rst).
 | scan shift, four-state reset | pass | pass | `make scan-check reset-x-check` |
 | MBIST through JTAG | pass | pass, clean (DONE 10,475 and 10,690 core cycles after the requests) and with a stuck bit in `u_t2`, which BIST flags alone | `make mbist-check` |
 | scan capture timing | no negative slack | met, fast hold +0.106 ns, slow hold +0.272 ns | `make capture-check` |
-| timing-annotated scan and BIST simulations | pass at the slow and fast corners | running when this was written | `make handoff` |
-| RTL against the final netlist (`rtl`) | pass | running when this was written | sign-off `rtl` |
-| LVS | clean | running when this was written | sign-off `lvs` |
-| DRC | clean | running when this was written | sign-off `drc` |
-| DRC, the kit's extra decks | clean | running when this was written; extra decks 1, 2 and 4 (latch-up) had ended with no marker | `make signoff-extra` |
+| timing-annotated scan and BIST simulations | pass at the slow and fast corners | bench verdicts pass in the four runs that had ended: scan shift and capture at the slow and fast corners (0 of 25,017 capture bits differ, clock arrivals within 2.8 ps of the timer), BIST clean (0x0001) and with a stuck bit in `u_t2` (0x0023) at the fast corner, while the two BIST runs at the slow corner were still running when this was written; the runner's SDF check failed each run on the decap cells, which its allow list did not yet name, and the runs were not repeated with the corrected list | `make handoff` |
+| RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,311 compare points rest on 20,000 random cycles, not a proof) | sign-off `rtl` |
+| LVS | clean | clean, 24 of 24 items, decap included | sign-off `lvs` |
+| DRC | clean | no marker in the main back-end, front-end, well and density decks | sign-off `drc` |
+| DRC, the kit's extra decks | clean | no marker in any of the six decks (maximal front-end and pad, latch-up and the four others), nor in that run's own main and density decks (`drc`, 3 of 3 items, 11,940 s) | `make signoff-extra` |
 
 ## Using the repository
 
@@ -181,8 +183,13 @@ builds. Commit 4a6b804 (tag release-1.2) holds them, with their README.
 
 ## Open
 
-- The sign-off run, the extra DRC decks and the timing-annotated simulations
-  of the closed layout had not finished when this was written.
+- The two annotated BIST runs at the slow corner had not finished when
+  this was written.
+- The timing-annotated simulations were not repeated after the decap cells
+  were added to the runner's allow list, so `make handoff` on this tree runs
+  them again (about 1.5 h) before it can report TIMED PASS. The bench
+  verdicts of the runs that ended all passed, and the only problems the runner listed were the
+  decap cells without an SDF CELL entry.
 - Decap slows the router: every detailed route reads the 206,126 decap cells,
   so the ECO's route step takes 2 h 54 min and the close stage's route 35 min.
 - Mutant 20 (the status link's request flop without its TAP reset) and the
