@@ -242,14 +242,15 @@ fast    scan: shift and capture      -1.3 to +2.6    pass, 0 of    86           
                                      ps (13 pins)    25,017 bits
 fast    BIST, clean                  --              0x0001        69           0.54
 fast    BIST, stuck bit in u_t2      --              0x0023        70           0.54
-slow    BIST, clean                  --              running       --           --
-slow    BIST, stuck bit in u_t2      --              running       --           --
+slow    BIST, clean                  --              0x0001        63           0.54
+slow    BIST, stuck bit in u_t2      --              0x0023        67           0.54
 ======  ===========================  ==============  ============  ===========  ======
 
 Every run read IDCODE 0x3E3C0001, placed 46,335 cell instances with IOPATH
 delays and 122,021 of the 122,067 interconnects. The BIST runs reached DONE
 10,475 core cycles after the request, as in the zero-delay check, and TDO
-changed at most 2.992 ns after the TCK edge at the fast corner. The runner then
+changed at most 7.215 ns after the TCK edge at the slow corner and 2.992 ns
+at the fast one. The runner then
 failed every run on two problems of its SDF check:
 
 .. code-block:: text
@@ -269,6 +270,4 @@ Not checked
   (above).
 - The stricter antenna deck of the flow notes was not run on this GDS;
   sign-off's antenna check passed.
-- The two annotated BIST runs at the slow corner had not finished when
-  this was written.
 
