@@ -259,14 +259,16 @@ failed every run on two problems of its SDF check:
    no CELL entry: 197753 sg13g2_decap_8 instances (e.g. decap_0_8)
 
 Its allow list named the fill cells but not the decap, which has supply pins
-only and no arc. The list now names it. That changes no simulation, but the
-runs were not repeated with it, so none has the runner's own TIMED PASS.
+only and no arc. The list now names it. ``make -j 6 handoff TIMED_MBIST_JOBS=4``
+from 16:45 repeated the runs with it: all four BIST runs ended with TIMED PASS
+(0x0001 and 0x0023 at each corner, 62 to 65 min each). The two scan runs had
+not finished when this was written.
 
 
 Not checked
 -----------
 
-- The annotated simulations were not repeated with the corrected allow list
+- The annotated scan runs with the corrected allow list had not finished
   (above).
 - The stricter antenna deck of the flow notes was not run on this GDS;
   sign-off's antenna check passed.
