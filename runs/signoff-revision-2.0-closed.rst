@@ -4,9 +4,9 @@ Revision 2.0 closure and sign-off run
 The first layout of revision 2.0 (run record *Revision 2.0 layout and sign-off
 run*) missed output hold on ``ul_data_o[3]``, left ``spare_46_low0`` partly
 extracted, failed ``make mbist-check`` and had no density or extra DRC result.
-We added a closure stage after the ECO, mended the wire junctions that the
-extraction lost and the race in the BIST check's simulation, and ran the
-sign-off, the extra DRC decks, the own checks and ``make handoff`` on the new
+This revision adds a closure stage after the ECO and mends the wire junctions
+that the extraction lost and the race in the BIST check's simulation; the
+sign-off, the extra DRC decks, the own checks and ``make handoff`` then ran on the new
 layout. The RTL and every stage up to the ECO are unchanged.
 
 How it ran
@@ -23,13 +23,13 @@ How it ran
    handoff`` and ``make own-checks``.
 4. The first sign-off run failed ``parasitics`` and ``slack`` on one item each,
    ``nothing fails under the pending row ...: remove the row``, with every
-   other item of both checks passed. We stopped it, emptied
-   ``signoff/pending`` and started it again at 13:55 with nine jobs.
+   other item of both checks passed. It was stopped, ``signoff/pending``
+   emptied, and the run started again at 13:55 with nine jobs.
 5. That run was killed by the kernel at 14:53 for want of memory (its own
    process held 15.3 GB, the extra decks 23 GB beside it). A watch on free
-   memory had already stopped ``make handoff`` at 14:30. We added a 24 GB swap
-   file to the machine, outside the repository, and started the sign-off once
-   more at 14:59 with eight jobs, and ``make -j 2 handoff`` at 15:00. The
+   memory had already stopped ``make handoff`` at 14:30. A 24 GB swap
+   file was added to the machine, outside the repository, and the sign-off
+   started once more at 14:59 with eight jobs, and ``make -j 2 handoff`` at 15:00. The
    extra decks ran on throughout.
 
 The close stage
@@ -261,15 +261,31 @@ failed every run on two problems of its SDF check:
 Its allow list named the fill cells but not the decap, which has supply pins
 only and no arc. The list now names it. ``make -j 6 handoff TIMED_MBIST_JOBS=4``
 from 16:45 repeated the runs with it: all four BIST runs ended with TIMED PASS
-(0x0001 and 0x0023 at each corner, 62 to 65 min each). The two scan runs had
-not finished when this was written.
+(0x0001 and 0x0023 at each corner, 62 to 65 min each). Its two scan runs
+were still running when that session stopped, which ended them.
+
+``make -j 2 handoff`` in a later session, on the same build folder (18:16 to
+19:44 UTC on 2026-12-27; every other stage reported "inputs unchanged"), ran
+the two scan runs with the corrected list to the runner's verdict:
+
+.. code-block:: text
+
+   shift chain 0..6, 710 flops: random 0/1420 bits wrong, 0011 0/711 bits wrong
+   shift chain 7, 709 flops: random 0/1420 bits wrong, 0011 0/712 bits wrong
+   capture: 5 patterns, 3555 strobes, 25017 bits known in the zero-delay run, 0 of them differ
+   TIMED PASS scan slow: SCAN PASS      (5,270 s, peak 0.54 GB, clock arrivals -0.2 to +2.8 ps of the timer)
+   TIMED PASS scan fast: SCAN PASS      (5,156 s, peak 0.54 GB, clock arrivals -1.3 to +2.6 ps of the timer)
+
+The shift lines are those of both corners, summarised (chains 0 to 6 read the
+same at each). The runner matched every SDF message to its allow list, the
+decap cells to the new line (206,126 hits), and read the same annotation
+counts as the BIST runs. All six annotated runs of ``make handoff`` have thus
+passed on the closed layout.
 
 
 Not checked
 -----------
 
-- The annotated scan runs with the corrected allow list had not finished
-  (above).
 - The stricter antenna deck of the flow notes was not run on this GDS;
   sign-off's antenna check passed.
 

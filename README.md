@@ -21,9 +21,8 @@ the ECO (`make gds` at eight threads), and `signoff run
 signoff/emgc_chip.toml --record -j 8` on it ended with SIGNOFF PASS, every
 check passed and `signoff/pending` empty. The kit's extra DRC decks ran on the
 same GDS in a run of their own (`make signoff-extra`): no marker in any of its six decks, latch-up and the maximal front-end and pad deck among them. The
-timing-annotated BIST runs passed at both corners; the annotated scan runs
-reached SCAN PASS at both corners, and the runner failed them on the decap
-cells that its allow list did not yet name (see *Open*). The run record is *Revision 2.0 closure
+timing-annotated scan and BIST runs of `make handoff` passed at the slow and
+fast corners (TIMED PASS in all six). The run record is *Revision 2.0 closure
 and sign-off run*
 ([runs/signoff-revision-2.0-closed.rst](runs/signoff-revision-2.0-closed.rst)).
 Releases 1.0 and B1, whose layouts are signed off, stand at commit 4a6b804
@@ -92,7 +91,7 @@ listed in [runs/runs.rst](runs/runs.rst).
 | scan shift, four-state reset | pass | pass | `make scan-check reset-x-check` |
 | MBIST through JTAG | pass | pass, clean (DONE 10,475 and 10,690 core cycles after the requests) and with a stuck bit in `u_t2`, which BIST flags alone | `make mbist-check` |
 | scan capture timing | no negative slack | met, fast hold +0.106 ns, slow hold +0.272 ns | `make capture-check` |
-| timing-annotated scan and BIST simulations | pass at the slow and fast corners | BIST clean (0x0001) and with a stuck bit in `u_t2` (0x0023) at the slow and fast corners: TIMED PASS in all four runs of `make handoff`; scan shift and capture at both corners: bench verdict SCAN PASS (0 of 25,017 capture bits differ, clock arrivals within 2.8 ps of the timer), but the runner's SDF check failed both runs on the decap cells that its allow list did not yet name, and their runs with the corrected list had not finished when this was written | `make handoff` |
+| timing-annotated scan and BIST simulations | pass at the slow and fast corners | TIMED PASS in all six runs of `make handoff`: scan shift and capture at the slow and fast corners (0 of 25,017 capture bits differ, clock arrivals within 2.8 ps of the timer), BIST clean (0x0001) and with a stuck bit in `u_t2` (0x0023) at both corners | `make handoff` |
 | RTL against the final netlist (`rtl`) | pass | pass, 7 of 7 items (48 of 20,311 compare points rest on 20,000 random cycles, not a proof) | sign-off `rtl` |
 | LVS | clean | clean, 24 of 24 items, decap included | sign-off `lvs` |
 | DRC | clean | no marker in the main back-end, front-end, well and density decks | sign-off `drc` |
@@ -183,11 +182,6 @@ builds. Commit 4a6b804 (tag release-1.2) holds them, with their README.
 
 ## Open
 
-- The annotated scan runs at the slow and fast corners were repeated with
-  the corrected allow list, and had not finished when this was written,
-  so `make handoff` runs them again (about 1.5 h) before it can report TIMED
-  PASS for scan. Their first runs reached SCAN PASS, and the only problems
-  the runner listed were the decap cells without an SDF CELL entry.
 - Decap slows the router: every detailed route reads the 206,126 decap cells,
   so the ECO's route step takes 2 h 54 min and the close stage's route 35 min.
 - Mutant 20 (the status link's request flop without its TAP reset) and the
